@@ -1,0 +1,26 @@
+include = "signoff/acq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/acq/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/acq/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/acq/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acq_shift.sdc"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["tb_rst_n"]
+reason = "time base reset pin, asynchronous to both clocks"
+
+[power]
+corner = "slow_1p08V_125C"
