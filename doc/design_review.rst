@@ -1,0 +1,84 @@
+Sikasso-ACQ design review
+=========================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Rows R1 to R9 are the faults found there.
+Rows S1 to S3 come from a second review of the pass seam, saturated runs and
+configuration changes. Each row names the test or run that is planned to cover
+it. Results are recorded with the runs, not here.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Label
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Shift 4, rank 3, scale 4.0, Doppler halfway between bins. At 4 times the burst energy the largest sum clips at 65,535 while the ranked bin reaches about 20,000, so the stronger burst fails the threshold. At t = 0 after a restart a tie goes to t = -1, which is never reported.
+     - A saturated largest bin always passes. Start times before a restart count as zero. The specification gives a rule for the shift.
+     - testbench runs saturate and edges
+   * - R2
+     - medium
+     - A tag change right behind live sample 2,560 starts frame 0 back to back. The old frame's write-backs of start times 2,049 to 2,433 land on address 1 of groups 0 to 3 while the new frame reads start times -2,047 to -1,663 on the same banks and address.
+     - The banks are addressed from a frame index that a restart never resets.
+     - testbench runs tag_change, config and core_reset, with the same-address assertion on
+   * - R3
+     - medium
+     - At the live rate, 64 cycles a sample, a gate that closes when the slots end holds the last segments for 48 cycles, so they meet the wrong read data. A gate on the read group blocks the write-data register, which serves the group read 4 cycles earlier.
+     - Every enable comes from valid bits that travel with each segment. The write-data register opens for the group being written.
+     - testbench run live_rate, in RTL and gate-level simulation
+   * - R4
+     - medium
+     - B_DIN hold is 0.99 to 1.05 ns at the slow corner. With 5% OCV the 0.8 ns lead leaves 0.59 to 0.66 ns plus 0.345 ns clock to output against 1.10 ns, a slack of -0.04 to -0.16 ns on all 512 DIN pins.
+     - One hold cell on each street-driven SRAM input, counted in the street area.
+     - slow-corner hold report to B_DIN, A_ADDR and B_ADDR after clock tree synthesis, and the sign-off timing check
+   * - R5
+     - medium
+     - With the SRAM clock branch at the root the farthest SRAM pin is 3.4 mm away, the registers see their clock at about 2.6 ns, and ``smp_ready`` arrives at 3.05 ns against 2.92 ns.
+     - Each street taps its SRAM clock pins locally. The port registers see their clock by 1.9 ns, by the tree's mean or by an early tap with a written reason.
+     - report to ``smp_ready`` at the slow corner after clock tree synthesis at 8.333 ns, and the sign-off port budgets
+   * - R6
+     - medium
+     - At 16 lanes a cycle carries segments 15 and 14, so a street needs two read, add and write-back paths, and the slot-6 detection read meets an accumulation read.
+     - The RTL supports 4 and 8 lanes. 16 lanes is added, with its own street paths, bus and detection slot, only if trial synthesis at 8 lanes gives fewer than 24,000 placed cells.
+     - trial synthesis sizing record, testbench run workload at both ``LANES`` settings
+   * - R7
+     - medium
+     - A live block of 32,768 samples with three replays. Each pass finishes only start times 0 to B - 2,048, so a burst at B - 1,000 is never searched, and an overlap leaves fewer than three full replays.
+     - None in the engine. The specification states the coverage of a pass, the overlap and the replay count, two full replays at 32,768.
+     - testbench run edges
+   * - R8
+     - low
+     - The plan took 3% of 1.20 V (36 mV) instead of 32.4 mV at the slow corner. A base at 3% reads 3.13% once the 120 MHz revision raises the current by 4.2%.
+     - The drop is checked at the slow corner against 32.4 mV, and the base is sized to 2.85%.
+     - drop check at the slow corner on the base and on each ECO round
+   * - R9
+     - low
+     - A scan port limit without modes puts 16 ns on ``scan_in`` in func at 8.681 ns, and scan flops check setup on their scan input, a slack of about -7.3 ns.
+     - The scan budget binds only shift. The func SDC gives the scan ports 40% of the ``clk`` period.
+     - func-mode timing check at the slow corner
+   * - S1
+     - high
+     - With B = 10,000 the first pass finishes start times 0 to 7,952. The peak pick for 7,951 and 7,952 needs 7,953 and 7,954, which never finish. Zero neighbours report a burst twice, and discarding alone loses one.
+     - Undecided start times are discarded at a restart. The canceller overlaps passes by 2,051 samples and accepts start times 2 and above from every later pass. Saturated runs at the seam stay an exception, stated in the specification.
+     - testbench run seam
+   * - S2
+     - medium
+     - With shift 5 and amplitude 5 the sums at t - 1, t and t + 1 all saturate, and first-of-run reports t - 1, a bias that the canceller cannot correct.
+     - A saturated run is reported at its middle, capped at 31 start times, and the lowest bin wins a tie.
+     - testbench run saturate
+   * - S3
+     - medium
+     - An energy shift change without a restart mixes weights 1 and 16 within the start times in flight and floods the canceller with false detections.
+     - A write to the energy shift restarts the search.
+     - testbench run shift_change
+
+The testbench runs stalls, tb_reset and min_resets cover the report queue, the
+time base crossing and the reset lengths, which no finding touched. The first
+review also worked through the slot order and addressing, the value ranges,
+the record, the outline and macro field, the pin counts and the other port
+budgets, and found them sound.
