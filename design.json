@@ -32,8 +32,20 @@
     "files": ["tb/acq_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=config",
+      "+test=core_reset",
+      "+test=tb_reset",
+      "+test=min_resets +verilator+rand+reset+2",
+      "+test=live_rate",
+      "+test=tag_change",
+      "+test=saturate",
+      "+test=edges",
+      "+test=seam"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/acq_model.py",

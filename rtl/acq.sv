@@ -119,7 +119,6 @@ module acq #(
 
   logic        detect_start;
   logic        detect_enable;
-  logic        detect_clear;
   logic        detect_stream;
   logic [15:0] detect_start_time;
   logic [2:0]  detect_rank;
@@ -130,7 +129,6 @@ module acq #(
   ) u_sequencer (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
-    .scan_en               (scan_en),
     .head_valid            (head_valid),
     .head_config           (head_config),
     .head_stream           (head_stream),
@@ -157,7 +155,6 @@ module acq #(
     .street_detect_address (street_detect_address),
     .detect_start          (detect_start),
     .detect_enable         (detect_enable),
-    .detect_clear          (detect_clear),
     .detect_stream         (detect_stream),
     .detect_start_time     (detect_start_time),
     .detect_rank           (detect_rank),
@@ -292,7 +289,6 @@ module acq #(
     .words           (detect_word),
     .detect_start    (detect_start),
     .detect_enable   (detect_enable),
-    .detect_clear    (detect_clear),
     .detect_stream   (detect_stream),
     .detect_start_time (detect_start_time),
     .detect_rank     (detect_rank),

@@ -24,6 +24,15 @@ package acq_pkg;
   // Cycles from a slot at the sequencer's outputs to its energies at the energy unit's outputs
   localparam int FRONT_LATENCY = 7;
 
+  // Cycles from a read slot at the sequencer's outputs to the SRAM read edge
+  localparam int STREET_READ_LATENCY = 2;
+
+  // Cycles from a detection read at the sequencer's outputs to the street's word_valid
+  localparam int STREET_WORD_LATENCY = 4;
+
+  // Read slot of the detection read
+  localparam int DETECT_SLOT = 6;
+
   // Report queue depth, output register included
   localparam int QUEUE_DEPTH = 8;
 
