@@ -65,8 +65,8 @@ module acq_config (
     end
   end
 
-  // Keep the control registers on the free clock, because their reset values are not zero and a
-  // two-state simulation that holds rst_n low from time zero only applies them on a clock edge
+  // Keep the control registers on the free-running clock. Their reset values are not zero, and a
+  // two-state simulator that starts with rst_n already low applies them only on a clock edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       energy_shift <= 4'd8;

@@ -46,7 +46,7 @@ module acq_dft8
     end
   end
 
-  // Start on a whole segment; at four lanes hold the first half until the second arrives
+  // Start on a whole segment, holding the first half at four lanes until the second arrives
   assign start = partial_valid & (partial_half == LAST_HALF);
 
   if (LANES == 8) begin : g_full
