@@ -165,7 +165,8 @@ less than one ``tb_clk`` period, so a stamp is the count at entry or one less.
 A stamp never exceeds the count at the edge where its record first shows on
 ``rpt_data``.
 
-Stamp valid is the run flag as seen in the core. A record that enters the
+Stamp valid rises one ``clk`` cycle after the run flag as seen in the core and
+falls together with it. A record that enters the
 queue while it is 0 carries 0 in bits [63] and [26:0].
 
 Resets

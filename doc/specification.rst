@@ -468,8 +468,9 @@ crosses into ``clk`` through 3-flop synchronizers and the run flag through
 2-flop synchronizers, and the core converts the count from Gray to binary.
 Because the run flag has one stage fewer, a count that ``tb_rst_n`` is
 clearing, which changes many bits at once, never reaches the core while the
-run flag still reads 1. Stamp valid is the run flag as synchronized into
-``clk``. A record that enters the queue while it is 0 carries 0 in bits [63]
+run flag still reads 1. Stamp valid rises one ``clk`` cycle after the run flag
+as synchronized into ``clk``, so that the first valid stamp comes from a count
+that has passed the whole synchronizer, and falls together with it. A record that enters the queue while it is 0 carries 0 in bits [63]
 and [26:0].
 
 Resets

@@ -19,7 +19,9 @@ module acq #(
 
   input  logic        scan_en,
   input  logic        test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
 );
 
@@ -221,6 +223,9 @@ module acq #(
     );
   end
 
+  // Check that the lanes run in step, since the transform follows lane 0
+  lanes_in_step: assert property (@(posedge clk) partial_valid == {LANES{partial_valid[0]}} && partial_half == {LANES{partial_half[0]}});
+
   // Doppler transform and energies
   logic                      bin_valid;
   logic [BINS*BIN_WIDTH-1:0] bin_re;
@@ -275,6 +280,9 @@ module acq #(
       .word           (detect_word[32*w +: 32])
     );
   end
+
+  // Check that the streets run in step, since the detector follows street 0
+  streets_in_step: assert property (@(posedge clk) detect_word_valid == {STREETS{detect_word_valid[0]}});
 
   // Detection
   logic        decision_valid;

@@ -4,7 +4,6 @@ package acq_pkg;
 
   // Frame geometry
   localparam int SEGMENTS = 16;
-  localparam int CHIPS = 1024;
   localparam int WINDOW = 128;
   localparam int PAIRS = 64;
   localparam int BINS = 8;
@@ -12,7 +11,6 @@ package acq_pkg;
   localparam int GROUPS = 4;
 
   // Data widths
-  localparam int SAMPLE_WIDTH = 4;
   localparam int PAIR_WIDTH = 6;
   localparam int PARTIAL_WIDTH = 9;
   localparam int BIN_WIDTH = 12;

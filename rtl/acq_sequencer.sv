@@ -53,11 +53,13 @@ module acq_sequencer
 
   // Decide what the head may do
   logic [3:0] frame_pending;
-  logic slot_ending;
-  logic sample_ready;
-  logic credit;
-  logic take_sample;
+  logic       slot_ending;
+  logic       sample_ready;
+  logic       credit;
+  logic       take_sample;
 
+  // Take the next sample one slot cycle before the last, so that its window shift
+  // lands on the last slot and frames run back to back.
   if (HALVES == 1) begin : g_ending_full
     assign slot_ending = slot_valid && slot_segment <= 4'd1;
   end else begin : g_ending_half
@@ -67,6 +69,7 @@ module acq_sequencer
   assign sample_ready = !window_shift && (!slot_valid || slot_ending);
   assign credit = frame_pending < report_free;
   assign take_sample = head_valid && !head_config && sample_ready && credit;
+  // Take configuration words only with no slot pending, so that a frame never sees a change.
   assign config_take = head_valid && head_config && !window_shift && !slot_valid;
   assign head_take = take_sample || config_take;
 
@@ -80,11 +83,11 @@ module acq_sequencer
   end
 
   // Start a frame
-  logic [10:0] frame_count;
-  logic [10:0] shift_base;
-  logic [15:0] pass_start_time;
-  logic        pass_enable;
-  logic        pass_stream;
+  logic [INDEX_WIDTH-1:0] frame_count;
+  logic [INDEX_WIDTH-1:0] shift_base;
+  logic [15:0]            pass_start_time;
+  logic                   pass_enable;
+  logic                   pass_stream;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,8 +102,8 @@ module acq_sequencer
       window_shift <= take_sample;
       if (take_sample) begin
         window_sample <= head_payload;
-        frame_count <= frame_count + 11'd1;
-        shift_base <= frame_count + 11'd1;
+        frame_count <= frame_count + 1'b1;
+        shift_base <= frame_count + 1'b1;
         pass_stream <= head_stream;
         if (head_restart) begin
           pass_start_time <= FIRST_START_TIME;
@@ -114,9 +117,9 @@ module acq_sequencer
   end
 
   // Issue the slots
-  logic [10:0] slot_base;
-  logic [2:0]  frame_rank;
-  logic [7:0]  frame_scale;
+  logic [INDEX_WIDTH-1:0] slot_base;
+  logic [2:0]             frame_rank;
+  logic [7:0]             frame_scale;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,7 +132,7 @@ module acq_sequencer
     end else begin
       if (window_shift) begin
         slot_valid <= 1'b1;
-        slot_segment <= 4'd15;
+        slot_segment <= 4'(SEGMENTS - 1);
         slot_half <= 1'b0;
         slot_base <= shift_base;
         frame_rank <= rank;
@@ -147,10 +150,12 @@ module acq_sequencer
   end
 
   // Delay the read slots to the street timeline
-  logic                  read_event;
-  logic [3:0]            read_slot;
-  logic [READ_DELAY-1:0] event_delay;
-  logic [3:0]            slot_delay [READ_DELAY];
+  localparam int EARLY_STAGES = READ_DELAY - 1;
+
+  logic                    read_event;
+  logic [3:0]              read_slot;
+  logic [EARLY_STAGES-1:0] event_delay;
+  logic [3:0]              slot_delay [EARLY_STAGES];
 
   assign read_event = slot_valid && slot_half == 1'(HALVES - 1);
   assign read_slot = ~slot_segment;
@@ -158,27 +163,27 @@ module acq_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_delay <= '0;
-      for (int k = 0; k < READ_DELAY; k++) begin
+      for (int k = 0; k < EARLY_STAGES; k++) begin
         slot_delay[k] <= '0;
       end
     end else begin
-      event_delay <= {event_delay[READ_DELAY-2:0], read_event};
+      event_delay <= {event_delay[EARLY_STAGES-2:0], read_event};
       slot_delay[0] <= read_slot;
-      for (int k = 1; k < READ_DELAY; k++) begin
+      for (int k = 1; k < EARLY_STAGES; k++) begin
         slot_delay[k] <= slot_delay[k-1];
       end
     end
   end
 
   // Map the slot to its bank group and address
-  logic        late_event;
-  logic [3:0]  late_slot;
-  logic [10:0] read_base;
-  logic [10:0] late_base;
-  logic [3:0]  late_index;
+  logic                   late_event;
+  logic [3:0]             late_slot;
+  logic [INDEX_WIDTH-1:0] read_base;
+  logic [INDEX_WIDTH-1:0] late_base;
+  logic [3:0]             late_index;
 
-  assign late_event = event_delay[READ_DELAY-2];
-  assign late_slot = slot_delay[READ_DELAY-2];
+  assign late_event = event_delay[EARLY_STAGES-1];
+  assign late_slot = slot_delay[EARLY_STAGES-1];
   assign late_base = late_slot == 4'd0 ? slot_base : read_base;
   assign late_index = late_base[10:7] + late_slot;
 
@@ -197,7 +202,7 @@ module acq_sequencer
         read_base <= slot_base;
       end
       street_read_valid <= late_event;
-      street_read_first <= late_slot == 4'd15;
+      street_read_first <= late_slot == 4'(SEGMENTS - 1);
       street_read_group <= late_index[1:0];
       street_read_address <= {late_index[3:2], late_base[6:0]};
       street_detect_valid <= late_event && late_slot == 4'(DETECT_SLOT);
@@ -234,10 +239,10 @@ module acq_sequencer
   // Follow every access to the SRAM edges for the checks
   localparam int CHECK_DEPTH = 4;
 
-  logic       check_energy [STREET_READ_LATENCY];
-  logic       check_write [CHECK_DEPTH];
-  logic [1:0] check_group [CHECK_DEPTH];
-  logic [8:0] check_address [CHECK_DEPTH];
+  logic                     check_energy [STREET_READ_LATENCY];
+  logic                     check_write [CHECK_DEPTH];
+  logic [1:0]               check_group [CHECK_DEPTH];
+  logic [ADDRESS_WIDTH-1:0] check_address [CHECK_DEPTH];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -274,6 +279,6 @@ module acq_sequencer
 
   detect_misses_read: assert property (@(posedge clk) !(street_detect_valid && street_read_valid && !street_read_first && street_detect_group == street_read_group));
 
-  pending_in_range: assert property (@(posedge clk) frame_pending <= 4'(QUEUE_DEPTH));
+  credit_holds: assert property (@(posedge clk) frame_pending <= report_free);
 
 endmodule

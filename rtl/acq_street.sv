@@ -24,29 +24,29 @@ module acq_street
 );
 
   // Segment metadata, one register per stage
-  logic       request_valid;
-  logic       request_first;
-  logic [1:0] request_group;
-  logic [8:0] request_address;
-  logic       request_detect;
-  logic [1:0] request_detect_group;
+  logic                     request_valid;
+  logic                     request_first;
+  logic [1:0]               request_group;
+  logic [ADDRESS_WIDTH-1:0] request_address;
+  logic                     request_detect;
+  logic [1:0]               request_detect_group;
 
-  logic       access_valid;
-  logic       access_first;
-  logic [1:0] access_group;
-  logic [8:0] access_address;
-  logic       access_detect;
-  logic [1:0] access_detect_group;
+  logic                     access_valid;
+  logic                     access_first;
+  logic [1:0]               access_group;
+  logic [ADDRESS_WIDTH-1:0] access_address;
+  logic                     access_detect;
+  logic [1:0]               access_detect_group;
 
-  logic       capture_valid;
-  logic       capture_first;
-  logic [1:0] capture_group;
-  logic [8:0] capture_address;
-  logic       capture_detect;
-  logic [1:0] capture_detect_group;
+  logic                     capture_valid;
+  logic                     capture_first;
+  logic [1:0]               capture_group;
+  logic [ADDRESS_WIDTH-1:0] capture_address;
+  logic                     capture_detect;
+  logic [1:0]               capture_detect_group;
 
-  logic [GROUPS-1:0] sum_write;
-  logic [8:0]        sum_address;
+  logic [GROUPS-1:0]        sum_write;
+  logic [ADDRESS_WIDTH-1:0] sum_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,16 +122,16 @@ module acq_street
   logic [31:0]          sum_word;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_bank
-    logic        port_a_read;
-    logic [8:0]  port_a_address;
-    logic        port_b_write;
-    logic [8:0]  port_b_address;
-    logic [31:0] port_b_data;
-    logic        access_read;
-    logic [31:0] read_data;
-    logic [31:0] capture_data;
-    logic        capture_clk;
-    logic        write_clk;
+    logic                     port_a_read;
+    logic [ADDRESS_WIDTH-1:0] port_a_address;
+    logic                     port_b_write;
+    logic [ADDRESS_WIDTH-1:0] port_b_address;
+    logic [31:0]              port_b_data;
+    logic                     access_read;
+    logic [31:0]              read_data;
+    logic [31:0]              capture_data;
+    logic                     capture_clk;
+    logic                     write_clk;
 
     // The layout flow puts one hold cell on each output of the port registers below,
     // because the street's SRAM clock pins are tapped early and DIN hold is long.

@@ -67,7 +67,19 @@ module acq_timebase
     end
   end
 
-  assign stamp_valid = running_sync;
-  assign stamp = running_sync ? binary : '0;
+  // Raise stamp_valid one cycle after the run flag, with the three-stage count, and
+  // drop it with the two-stage flag. Otherwise the first stamp after either reset reads 0.
+  logic running_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_late <= 1'b0;
+    end else begin
+      running_late <= running_sync;
+    end
+  end
+
+  assign stamp_valid = running_sync && running_late;
+  assign stamp = stamp_valid ? binary : '0;
 
 endmodule
