@@ -1,0 +1,33 @@
+# Sikasso-ACQ build
+
+LANES ?= 8
+NUM_CORES ?= 8
+FLOW_VARIANT ?= $(if $(filter 8,$(LANES)),base,lanes$(LANES))
+WORK_HOME ?= $(CURDIR)/build/flow
+
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/acq/$(FLOW_VARIANT)
+OBJECTS = $(WORK_HOME)/objects/ihp-sg13g2/acq/$(FLOW_VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+	LANES=$(LANES) NUM_CORES=$(NUM_CORES)
+
+export TMPDIR = /tmp
+
+.PHONY: synth floorplan place cts route finish place-check clean-flow
+
+# Flow stages
+synth floorplan place cts route finish:
+	$(ORFS) $@
+
+# Placement check
+# Hand the check the flow's own values of the settings that it judges.
+CHECKED_SETTINGS = CORE_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+place-check:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	env $$($(ORFS) $(addprefix print-,$(CHECKED_SETTINGS)) | sed -n 's/^\([A-Z_]*\): /\1=/p') \
+		RESULTS_DIR=$(RESULTS) openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(WORK_HOME)/*/ihp-sg13g2/acq/$(FLOW_VARIANT)

@@ -1,0 +1,75 @@
+# Sikasso-ACQ flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Design
+# Take the RTL file list from design.json, so that the flow and sign-off read the same files.
+export DESIGN_NAME = acq
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE = $(PROJECT_DIR)/constraints/acq_func.sdc
+
+# Accumulator banks
+# The platform carries none of this SRAM's views, so they come from the kit.
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+# Map at the slow corner, where the design is signed off
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# Yosys's own reader takes no package import in a module header, so the RTL is read by
+# slang, which receives the top parameters as -G overrides.
+LANES ?= 8
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SYNTH_HDL_FRONTEND = slang
+# Keep every unit and the clock-gate wrapper, so that cell names carry their module
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+
+# Floorplan
+# The grid has no ring, so the core margin only has to serve the pins.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 1.6
+export CORE_MARGIN = 10
+export REMOVE_ABC_BUFFERS = 1
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+
+# Placement
+# Timing-driven global placement works with the scan flops, but here it took twice as
+# long, gave 20% more wire and left worse setup slack after the repair that follows.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.03
+
+# Clock tree
+# The fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Routing
+export OR_SEED = 1
+
+# Run
+export NUM_CORES = 8

@@ -1,0 +1,405 @@
+# Floorplan and scan check
+
+set failures {}
+
+proc fail { message } {
+  global failures
+  lappend failures $message
+  puts "  FAIL $message"
+}
+
+proc pass { message } {
+  puts "  ok   $message"
+}
+
+proc microns { value } {
+  global dbu
+  return [format %.3f [expr { double($value) / $dbu }]]
+}
+
+# Read the settings and the databases
+foreach name {RESULTS_DIR CORE_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  if { ![info exists ::env($name)] || $::env($name) == "" } {
+    puts "check_floorplan: $name is not set"
+    exit 2
+  }
+}
+set placed_odb $::env(RESULTS_DIR)/3_3_place_gp.odb
+set synth_odb $::env(RESULTS_DIR)/1_synth.odb
+foreach file [list $placed_odb $synth_odb] {
+  if { ![file readable $file] } {
+    puts "check_floorplan: cannot read $file"
+    exit 2
+  }
+}
+puts "Reading $placed_odb"
+read_db $placed_odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set grid [$tech getManufacturingGrid]
+
+# Starting utilization
+puts "Checking the starting utilization"
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $synth_odb
+set synth_area 0.0
+foreach inst [[[$synth_db getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  set synth_area [expr { $synth_area + double([$master getWidth]) * [$master getHeight] }]
+}
+set utilization [expr { 100.0 * $synth_area / (double([$core dx]) * [$core dy]) }]
+puts "  die ([microns [$die xMin]] [microns [$die yMin]]) ([microns [$die xMax]] [microns [$die yMax]]) um"
+puts "  core ([microns [$core xMin]] [microns [$core yMin]]) ([microns [$core xMax]] [microns [$core yMax]]) um,\
+  height to width [format %.3f [expr { double([$core dy]) / [$core dx] }]]"
+puts "  synthesized area [format %.0f [expr { $synth_area / $dbu / $dbu }]] um2,\
+  starting utilization [format %.2f $utilization]%"
+if { abs($utilization - $::env(CORE_UTILIZATION)) <= 1.0 } {
+  pass "utilization within 1 point of $::env(CORE_UTILIZATION)%"
+} else {
+  fail "starting utilization [format %.2f $utilization]% is not within 1 point of $::env(CORE_UTILIZATION)%"
+}
+
+# Banks
+puts "Checking the banks"
+set sram RM_IHPSG13_2P_512x32_c2_bm_bist
+set banks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == $sram } {
+    lappend banks $inst
+  }
+}
+if { [llength $banks] == 16 } {
+  pass "16 banks of $sram"
+} else {
+  fail "found [llength $banks] banks of $sram instead of 16"
+}
+
+set bank_x {}
+foreach inst $banks {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set orientation [$inst getOrient]
+  if { ![regexp {g_street\\?\[(\d)\\?\].*g_bank\\?\[(\d)\\?\]} $name -> street group] } {
+    fail "cannot find the street and group of $name"
+    continue
+  }
+  set place($street,$group) $inst
+  puts "  street $street group $group at ([microns [$box xMin]] [microns [$box yMin]]) $orientation"
+
+  # Check the orientation and the pin edge
+  set expected [expr { $group < 2 ? "MX" : "R0" }]
+  if { $orientation != $expected } {
+    fail "$name is $orientation, planned $expected"
+  }
+  set edge_y {}
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] == "SIGNAL" } {
+      lappend edge_y [[$iterm getBBox] yMin]
+    }
+  }
+  set edge_y [lsort -integer -unique $edge_y]
+  set facing [expr { $group < 2 ? [$box yMax] : [$box yMin] }]
+  if { abs([lindex $edge_y 0] - $facing) > $dbu || abs([lindex $edge_y end] - $facing) > $dbu } {
+    fail "$name has signal pins from y [microns [lindex $edge_y 0]] to [microns [lindex $edge_y end]],\
+      not on its street edge at [microns $facing]"
+  }
+
+  # Check the grids
+  if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
+    fail "$name is not fixed ([$inst getPlacementStatus])"
+  }
+  if { [$box xMin] % $grid != 0 || [$box yMin] % $grid != 0 } {
+    fail "$name is off the manufacturing grid"
+  }
+  if { ([$box yMin] - [$core yMin]) % $row_height != 0 } {
+    fail "$name is not on a placement row"
+  }
+  if { [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] \
+    || [$box yMax] > [$die yMax] } {
+    fail "$name lies outside the die"
+  }
+
+  # Check the keep-out
+  set halo [$inst getHalo]
+  if { $halo == "NULL" || [$halo xMin] <= 0 || [$halo yMin] <= 0 || [$halo xMax] <= 0 \
+    || [$halo yMax] <= 0 } {
+    fail "$name has no halo"
+  }
+}
+
+# Check the streets and columns
+if { [array size place] == 16 } {
+  set west_x [[$place(0,0) getBBox] xMin]
+  set east_x [[$place(0,1) getBBox] xMin]
+  for { set street 0 } { $street < 4 } { incr street } {
+    for { set group 0 } { $group < 4 } { incr group } {
+      set column_x [expr { $group % 2 == 0 ? $west_x : $east_x }]
+      if { [[$place($street,$group) getBBox] xMin] != $column_x } {
+        fail "street $street group $group is out of its column"
+      }
+    }
+    set lower [$place($street,0) getBBox]
+    set upper [$place($street,2) getBBox]
+    if { [[$place($street,1) getBBox] yMin] != [$lower yMin] \
+      || [[$place($street,3) getBBox] yMin] != [$upper yMin] } {
+      fail "street $street banks are not level"
+    }
+    set street_height [expr { [$upper yMin] - [$lower yMax] }]
+    puts "  street $street from y [microns [$lower yMax]] to [microns [$upper yMin]], [microns $street_height] um high"
+    if { $street_height < 55 * $dbu || $street_height > 70 * $dbu } {
+      fail "street $street is [microns $street_height] um high, planned about 60 um"
+    }
+    if { $street > 0 && [$lower yMin] <= [[$place([expr { $street - 1 }],2) getBBox] yMax] } {
+      fail "street $street lies below street [expr { $street - 1 }]"
+    }
+  }
+  set field [odb::Rect]
+  $field init $west_x [[$place(0,0) getBBox] yMin] [[$place(3,3) getBBox] xMax] [[$place(3,3) getBBox] yMax]
+  puts "  field ([microns [$field xMin]] [microns [$field yMin]]) ([microns [$field xMax]] [microns [$field yMax]]) um"
+  if { [$core xMax] - [$field xMax] >= $site_width || [$core yMax] - [$field yMax] >= $row_height } {
+    fail "the field is not in the north-east corner of the core"
+  } else {
+    pass "field in the north-east corner, streets ordered by word column"
+  }
+}
+
+# Check for overlaps
+for { set i 0 } { $i < [llength $banks] } { incr i } {
+  for { set j [expr { $i + 1 }] } { $j < [llength $banks] } { incr j } {
+    set a [[lindex $banks $i] getBBox]
+    set b [[lindex $banks $j] getBBox]
+    if { [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] \
+      && [$b yMin] < [$a yMax] } {
+      fail "[[lindex $banks $i] getName] overlaps [[lindex $banks $j] getName]"
+    }
+  }
+}
+
+# Check the bank supply shapes
+# check_power_grid passes a bank once any shape of a pin is joined, so look for a via
+# on every Metal4 supply shape.
+set supply_shapes 0
+set unjoined 0
+foreach inst $banks {
+  set box [$inst getBBox]
+  set orientation [$inst getOrient]
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    set vias {}
+    foreach swire [[$iterm getNet] getSWires] {
+      foreach wire [$swire getWires] {
+        if { [$wire isVia] && [$wire xMin] < [$box xMax] && [$wire xMax] > [$box xMin] \
+          && [$wire yMin] < [$box yMax] && [$wire yMax] > [$box yMin] } {
+          lappend vias [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+      }
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        incr supply_shapes
+        set x1 [expr { [$box xMin] + [$shape xMin] }]
+        set x2 [expr { [$box xMin] + [$shape xMax] }]
+        if { $orientation == "MX" } {
+          set y1 [expr { [$box yMax] - [$shape yMax] }]
+          set y2 [expr { [$box yMax] - [$shape yMin] }]
+        } else {
+          set y1 [expr { [$box yMin] + [$shape yMin] }]
+          set y2 [expr { [$box yMin] + [$shape yMax] }]
+        }
+        set joined 0
+        foreach via $vias {
+          lassign $via via_x1 via_y1 via_x2 via_y2
+          if { $via_x1 < $x2 && $via_x2 > $x1 && $via_y1 < $y2 && $via_y2 > $y1 } {
+            set joined 1
+            break
+          }
+        }
+        if { !$joined } {
+          incr unjoined
+        }
+      }
+    }
+  }
+}
+if { $unjoined == 0 && $supply_shapes > 0 } {
+  pass "all $supply_shapes bank supply shapes joined to the grid"
+} else {
+  fail "$unjoined of $supply_shapes bank supply shapes have no via to the grid"
+}
+
+# Placement blockages
+puts "Checking the placement blockages"
+set hard_blockages 0
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] } {
+    incr hard_blockages
+  }
+}
+if { $hard_blockages >= 4 } {
+  pass "$hard_blockages hard placement blockages"
+} else {
+  fail "$hard_blockages hard placement blockages, the plan has one over each of the 4 gaps above the pairs"
+}
+
+# Pins
+puts "Checking the pins"
+set failures_before_pins [llength $failures]
+set west_pins {clk rst_n smp_* rpt_*}
+set south_pins {tb_clk tb_rst_n scan_en test_mode scan_in* scan_out*}
+set south_limit [expr { 1000 * $dbu }]
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set type [$bterm getSigType]
+  if { $type == "POWER" || $type == "GROUND" } {
+    continue
+  }
+  incr pin_count
+  set box [$bterm getBBox]
+  set edge none
+  if { [$box xMin] <= [$die xMin] } {
+    set edge west
+  } elseif { [$box yMin] <= [$die yMin] } {
+    set edge south
+  } elseif { [$box xMax] >= [$die xMax] } {
+    set edge east
+  } elseif { [$box yMax] >= [$die yMax] } {
+    set edge north
+  }
+  set planned none
+  foreach pattern $west_pins {
+    if { [string match $pattern $name] } {
+      set planned west
+    }
+  }
+  foreach pattern $south_pins {
+    if { [string match $pattern $name] } {
+      set planned south
+    }
+  }
+  if { $planned == "none" } {
+    fail "pin $name has no planned edge"
+  } elseif { $edge != $planned } {
+    fail "pin $name is on the $edge edge, planned $planned"
+  } elseif { $planned == "south" && [$box xMax] > $south_limit } {
+    fail "pin $name is at x [microns [$box xMin]], east of 1000 um"
+  }
+  set pin_y($name) [expr { ([$box yMin] + [$box yMax]) / 2 }]
+
+  # Check the pin layers
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      set layer [$pin_box getTechLayer]
+      if { [$layer getRoutingLevel] > 5 } {
+        fail "pin $name has a shape on [$layer getName]"
+      }
+    }
+  }
+}
+puts "  $pin_count signal pins"
+
+# Check the order on the west edge
+set sample_top 0
+set report_bottom [$die yMax]
+foreach name [array names pin_y] {
+  if { [string match smp_* $name] } {
+    set sample_top [expr { max($sample_top, $pin_y($name)) }]
+  }
+  if { [string match rpt_* $name] } {
+    set report_bottom [expr { min($report_bottom, $pin_y($name)) }]
+  }
+}
+foreach name {clk rst_n} {
+  if { [info exists pin_y($name)] && ($pin_y($name) <= $sample_top || $pin_y($name) >= $report_bottom) } {
+    fail "pin $name is not between the sample and report ports"
+  }
+}
+if { [info exists place(0,0)] && $sample_top >= [[$place(0,0) getBBox] yMin] } {
+  fail "the sample port reaches above the bottom of the field"
+}
+if { [llength $failures] == $failures_before_pins } {
+  pass "every pin on its planned edge and layer"
+}
+
+# Routing layers
+puts "Checking the routing layers"
+set bottom_layer [$tech findRoutingLayer [$block getMinRoutingLayer]]
+set top_layer [$tech findRoutingLayer [$block getMaxRoutingLayer]]
+puts "  settings $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER),\
+  database [$bottom_layer getName] to [$top_layer getName]"
+if { $::env(MIN_ROUTING_LAYER) != "Metal1" || $::env(MAX_ROUTING_LAYER) != "Metal5" } {
+  fail "the settings route on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), planned Metal1 to Metal5"
+} elseif { [$bottom_layer getName] != "Metal1" || [$top_layer getName] != "Metal5" } {
+  fail "the database routes on [$bottom_layer getName] to [$top_layer getName], planned Metal1 to Metal5"
+} else {
+  pass "signals on Metal1 to Metal5"
+}
+
+# Check the shapes above Metal5
+set high_shapes 0
+set top_metal2_shapes 0
+foreach net [$block getNets] {
+  set signal [expr { [$net getSigType] ni {POWER GROUND} }]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [expr { [$box isVia] ? "NULL" : [$box getTechLayer] }]
+      if { $layer == "NULL" } {
+        continue
+      }
+      if { $signal && [$layer getRoutingLevel] > 5 } {
+        incr high_shapes
+      }
+      if { [$layer getName] == "TopMetal2" } {
+        incr top_metal2_shapes
+      }
+    }
+  }
+}
+if { $high_shapes == 0 } {
+  pass "no signal shape above Metal5"
+} else {
+  fail "$high_shapes signal shapes above Metal5"
+}
+if { $top_metal2_shapes == 0 } {
+  pass "no shape on TopMetal2"
+} else {
+  fail "$top_metal2_shapes supply shapes on TopMetal2"
+}
+
+# Scan flops
+puts "Checking the flops"
+set flops 0
+set plain {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] == "BLOCK" || ![$master isSequential] } {
+    continue
+  }
+  set cell [$master getName]
+  if { [string match *lgcp* $cell] } {
+    continue
+  }
+  incr flops
+  if { ![string match sg13g2_sdf* $cell] } {
+    lappend plain "[$inst getName] ($cell)"
+  }
+}
+if { [llength $plain] == 0 && $flops > 0 } {
+  pass "all $flops flops are scan flops"
+} else {
+  fail "[llength $plain] of $flops flops are not scan flops, for example [lrange $plain 0 4]"
+}
+
+# Result
+if { [llength $failures] > 0 } {
+  puts "Floorplan check failed on [llength $failures] items"
+  exit 1
+}
+puts "Floorplan check passed"
