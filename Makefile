@@ -31,3 +31,26 @@ place-check:
 
 clean-flow:
 	rm -rf $(WORK_HOME)/*/ihp-sg13g2/acq/$(FLOW_VARIANT)
+
+# Continuous integration
+.PHONY: ci model cases-check function early picture
+
+ci:
+	bash scripts/ci.sh
+
+model:
+	python3 model/test_model.py
+
+cases-check:
+	python3 model/make_cases.py --out build/cases
+	diff -r build/cases tests/cases
+
+function:
+	signoff run signoff/acq.toml --only lock,design,bench,mutants -j 6 --out build/signoff/function
+
+early:
+	signoff run signoff/acq.toml --early $(RESULTS)/3_3_place_gp.odb -j 6 --out build/signoff/early
+
+# Layout picture of the placed design
+picture:
+	openroad -python -exit scripts/layout_png.py $(RESULTS)/3_place.odb runs/placed.png

@@ -377,6 +377,7 @@ if { $top_metal2_shapes == 0 } {
 puts "Checking the flops"
 set flops 0
 set plain {}
+set scan_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master getType] == "BLOCK" || ![$master isSequential] } {
@@ -387,7 +388,10 @@ foreach inst [$block getInsts] {
     continue
   }
   incr flops
-  if { ![string match sg13g2_sdf* $cell] } {
+  if { [string match sg13g2_sdf* $cell] } {
+    lappend scan_flops $inst
+    set is_scan($inst) 1
+  } else {
     lappend plain "[$inst getName] ($cell)"
   }
 }
@@ -395,6 +399,205 @@ if { [llength $plain] == 0 && $flops > 0 } {
   pass "all $flops flops are scan flops"
 } else {
   fail "[llength $plain] of $flops flops are not scan flops, for example [lrange $plain 0 4]"
+}
+
+# Scan chains
+puts "Checking the scan chains"
+set buffer_cells {sg13g2_buf_* sg13g2_clkbuf_* sg13g2_dlygate*}
+
+proc is_buffer { inst } {
+  global buffer_cells
+  foreach pattern $buffer_cells {
+    if { [string match $pattern [[$inst getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Return the input pins and output ports that a net reaches through buffers
+proc loads { net } {
+  set pins {}
+  set ports {}
+  if { $net == "NULL" } {
+    return [list $pins $ports]
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] != "INPUT" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_buffer $inst] } {
+      foreach output [$inst getITerms] {
+        if { [$output getIoType] == "OUTPUT" } {
+          lassign [loads [$output getNet]] more_pins more_ports
+          lappend pins {*}$more_pins
+          lappend ports {*}$more_ports
+        }
+      }
+    } else {
+      lappend pins $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "OUTPUT" } {
+      lappend ports [$bterm getName]
+    }
+  }
+  return [list $pins $ports]
+}
+
+# Return the input port or output pin that drives a net through buffers
+proc source { net } {
+  while { $net != "NULL" } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    if { ![is_buffer [$driver getInst]] } {
+      return [list pin $driver]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Return the clock port of a flop through buffers and clock gates
+proc clock_port { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { 1 } {
+    lassign [source $net] kind driver
+    if { $kind != "pin" } {
+      return $driver
+    }
+    if { ![string match sg13g2_slgcp_* [[[$driver getInst] getMaster] getName]] } {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+}
+
+# Find the synchronizer first stages
+# The timebase synchronizers flatten stage as {stage 2, stage 1}, so the first WIDTH bits
+# of stage are the first stage, WIDTH being the number of q bits.
+set first_stages {}
+foreach sync {u_timebase/u_count_sync u_timebase/u_running_sync} {
+  set width [llength [lsearch -all -glob [lmap flop $scan_flops { $flop getName }] "$sync/q*"]]
+  foreach flop $scan_flops {
+    if { [regexp "^$sync/stage\\\\?\\\[(\\d+)\\\\?\\\]" [$flop getName] -> bit] && $bit < $width } {
+      lappend first_stages $flop
+    }
+  }
+}
+foreach flop $scan_flops {
+  if { [regexp {^u_(core|tb)_reset_sync/stage\\?\[0\\?\]} [$flop getName]] } {
+    lappend first_stages $flop
+  }
+}
+if { [llength $first_stages] != 30 } {
+  fail "found [llength $first_stages] synchronizer first stages instead of 30"
+}
+
+# Check the scan enables and inputs
+set off_enable 0
+set undriven 0
+foreach flop $scan_flops {
+  if { [source [[$flop findITerm SCE] getNet]] != "port scan_en" } {
+    incr off_enable
+  }
+  if { [source [[$flop findITerm SCD] getNet]] == "" } {
+    incr undriven
+  }
+}
+if { $off_enable == 0 } {
+  pass "every SCE on scan_en"
+} else {
+  fail "$off_enable of [llength $scan_flops] SCE pins are not on scan_en"
+}
+if { $undriven == 0 } {
+  pass "every SCD driven"
+} else {
+  fail "$undriven of [llength $scan_flops] SCD pins are not driven"
+}
+
+# Trace the chains
+set failures_before_chains [llength $failures]
+set chained 0
+set lengths {}
+for { set chain 0 } { $chain < 8 } { incr chain } {
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set ends {}
+  set flop NULL
+  set clocks {}
+  set length 0
+  lassign [loads $port_net] pins ports
+  while { 1 } {
+    set next {}
+    foreach pin $pins {
+      if { [[$pin getMTerm] getName] == "SCD" && [info exists is_scan([$pin getInst])] } {
+        lappend next [$pin getInst]
+      }
+    }
+    if { [llength $next] > 1 } {
+      fail "chain $chain forks after [expr { $flop == "NULL" ? "scan_in\[$chain\]" : [$flop getName] }]"
+      break
+    }
+    if { [llength $next] == 0 } {
+      set ends $ports
+      break
+    }
+    set flop [lindex $next 0]
+    if { [info exists visited($flop)] } {
+      fail "chain $chain meets [$flop getName] a second time"
+      break
+    }
+    set visited($flop) $chain
+    incr length
+    dict incr clocks [clock_port $flop]
+    lassign [loads [[$flop findITerm Q] getNet]] pins ports
+  }
+  set chained [expr { $chained + $length }]
+  lappend lengths $length
+  puts "  chain $chain: $length flops on [join [dict keys $clocks] {, }]"
+
+  # Check the chain's clock and end
+  set expected [expr { $chain < 7 ? "clk" : "tb_clk" }]
+  if { $length == 0 } {
+    fail "scan_in\[$chain\] reaches no scan flop"
+    continue
+  }
+  if { [dict keys $clocks] != $expected } {
+    fail "chain $chain runs on [dict keys $clocks], planned $expected alone"
+  }
+  if { "scan_out\[$chain\]" ni $ends } {
+    fail "chain $chain ends on [$flop getName], which does not drive scan_out\[$chain\]"
+  }
+  if { $flop in $first_stages } {
+    fail "chain $chain ends on the synchronizer first stage [$flop getName]"
+  }
+}
+if { $chained != [llength $scan_flops] } {
+  fail "the chains hold $chained of [llength $scan_flops] scan flops"
+}
+set clk_lengths [lsort -integer [lrange $lengths 0 6]]
+if { [lindex $clk_lengths end] - [lindex $clk_lengths 0] > 1 } {
+  fail "chains 0 to 6 range from [lindex $clk_lengths 0] to [lindex $clk_lengths end] flops"
+}
+
+# Check the scan outputs
+for { set chain 0 } { $chain < 8 } { incr chain } {
+  lassign [source [[$block findBTerm "scan_out\[$chain\]"] getNet]] kind driver
+  if { $kind != "pin" || [[$driver getMTerm] getName] != "Q" || ![info exists is_scan([$driver getInst])] } {
+    fail "scan_out\[$chain\] is not driven by a scan flop's Q"
+  }
+}
+if { [llength $failures] == $failures_before_chains } {
+  pass "8 chains from scan_in to scan_out, one clock each, lengths [join $lengths { }]"
 }
 
 # Result

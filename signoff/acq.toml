@@ -24,3 +24,17 @@ reason = "time base reset pin, asynchronous to both clocks"
 
 [power]
 corner = "slow_1p08V_125C"
+
+# Functional ports in shift mode keep the func mode's share of the shift period, since
+# the specification sets no budget for them there
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
