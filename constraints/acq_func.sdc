@@ -45,17 +45,21 @@ set_output_delay -clock clk -min 0.0 $report_outputs
 
 # Scan ports
 # The scan flops check setup on their scan input whatever scan_en holds, so the scan
-# ports get 40% of the clk period here too. Chain 7 runs on tb_clk.
+# ports keep 40% of their chain's clock period here too. No budget at the pin binds
+# them in this mode, so they count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set tb_clk_outside [at_mean_arrival tb_clk]
 set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max [expr {0.40 * $clk_period}] $clk_scan_inputs
-set_input_delay -clock clk -min 0.0 $clk_scan_inputs
-set_output_delay -clock clk -max [expr {0.40 * $clk_period}] $clk_scan_outputs
-set_output_delay -clock clk -min 0.0 $clk_scan_outputs
-set_input_delay -clock tb_clk -max [expr {0.40 * $clk_period}] [get_ports {scan_in[7]}]
-set_input_delay -clock tb_clk -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay -clock tb_clk -max [expr {0.40 * $clk_period}] [get_ports {scan_out[7]}]
-set_output_delay -clock tb_clk -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay {*}$clk_outside -max [expr {0.40 * $clk_period}] $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0.0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max [expr {0.40 * $clk_period}] $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0.0 $clk_scan_outputs
+set_input_delay {*}$tb_clk_outside -max [expr {0.40 * $tb_clk_period}] [get_ports {scan_in[7]}]
+set_input_delay {*}$tb_clk_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$tb_clk_outside -max [expr {0.40 * $tb_clk_period}] [get_ports {scan_out[7]}]
+set_output_delay {*}$tb_clk_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # Resets
 # Bound rst_n instead of timing it to a clock, because it is asynchronous and its
@@ -69,10 +73,11 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports tb_rst_n]
 set_false_path -hold -from [get_ports tb_rst_n]
 
 # Time base crossing
-set timebase_stages [get_cells u_timebase/*/stage*]
 # Bound the Gray count and the run flag into their clk synchronizers instead of timing
-# them, because tb_clk is asynchronous to clk. The bound keeps the count's bits within
-# one clk period of each other. Only the first stages take data from tb_clk.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks tb_clk] -to $timebase_stages
+# them, because tb_clk is asynchronous to clk. Every path from tb_clk to clk ends on a
+# synchronizer's first stage, and the bound keeps the count's bits within one clk period
+# of each other. The clocks name the crossing because the flow's own copy of these
+# constraints loses bracketed register names.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks tb_clk] -to [get_clocks clk]
 # Drop the hold check of the crossing, because the two clocks keep no phase.
-set_false_path -hold -from [get_clocks tb_clk] -to $timebase_stages
+set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]

@@ -70,10 +70,11 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports tb_rst_n]
 set_false_path -hold -from [get_ports tb_rst_n]
 
 # Time base crossing
-set timebase_stages [get_cells u_timebase/*/stage*]
 # Bound the Gray count and the run flag into their clk synchronizers instead of timing
-# them, because the two clocks are asynchronous in shift too. Only the first stages
-# take data from tb_clk.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks tb_clk] -to $timebase_stages
+# them, because tb_clk is asynchronous to clk. Every path from tb_clk to clk ends on a
+# synchronizer's first stage, and the bound keeps the count's bits within one clk period
+# of each other. The clocks name the crossing because the flow's own copy of these
+# constraints loses bracketed register names.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks tb_clk] -to [get_clocks clk]
 # Drop the hold check of the crossing, because the two clocks keep no phase.
-set_false_path -hold -from [get_clocks tb_clk] -to $timebase_stages
+set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]

@@ -45,7 +45,7 @@ it. Results are recorded with the runs, not here.
      - medium
      - At 16 lanes a cycle carries segments 15 and 14, so a street needs two read, add and write-back paths, and the slot-6 detection read meets an accumulation read.
      - The RTL supports 4 and 8 lanes. 16 lanes is added, with its own street paths, bus and detection slot, only if trial synthesis at 8 lanes gives fewer than 24,000 placed cells.
-     - trial synthesis sizing record, testbench run workload at both ``LANES`` settings
+     - trial synthesis and placement at both ``LANES`` settings, recorded in the runs
    * - R7
      - medium
      - A live block of 32,768 samples with three replays. Each pass finishes only start times 0 to B - 2,048, so a burst at B - 1,000 is never searched, and an overlap leaves fewer than three full replays.
@@ -75,7 +75,23 @@ it. Results are recorded with the runs, not here.
      - medium
      - An energy shift change without a restart mixes weights 1 and 16 within the start times in flight and floods the canceller with false detections.
      - A write to the energy shift restarts the search.
-     - testbench run shift_change
+     - testbench run config, case shift_change
+
+   * - F1
+     - low
+     - The shift rule was said to leave a burst 6 dB above the expected level unclipped. At the rule's shift a centred burst of amplitude 1, 2 or 4 sums to exactly 32,768, so twice its energy already clips.
+     - The specification states the real headroom, just under 3 dB.
+     - model test of the shift rule
+   * - F2
+     - medium
+     - A saturated run that touches the seam between passes is judged by neither pass in full. An isolated saturated start time at B - 2,049 is reported by both passes, and a run that ends exactly at B - 2,048 by neither.
+     - None in the engine. The specification lists the outcomes at the seam, and the canceller's acceptance window (start times 2 and above in a later pass, B - 2,050 and below in a pass that another follows) removes the double report. A run cut at the seam can still be lost or reported off its middle.
+     - not covered by a testbench run
+   * - F3
+     - low
+     - A register behind a stopped clock gate sees its asynchronous reset only on a falling reset edge in simulation. From a start of zeros the energy shift, rank and scale kept 0 instead of their reset values.
+     - These three registers are ungated. The other gated registers reset to 0.
+     - every testbench run starts from zeros, and min_resets from random values
 
 The testbench runs stalls, tb_reset and min_resets cover the report queue, the
 time base crossing and the reset lengths, which no finding touched. The first

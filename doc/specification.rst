@@ -389,7 +389,8 @@ start time after it, so its report can reach B - 2,049.
 
 A canceller that must cover every start time overlaps consecutive passes by
 2,051 samples. From every pass but the first, it accepts only reports with
-start time 2 or more. With this rule, pass k + 1 begins at the sample that is
+start time 2 or more, and from every pass that another follows, only reports
+with start time B - 2,050 or less. With this rule, pass k + 1 begins at the sample that is
 start time B - 2,051 of pass k, and it accepts from B - 2,049 of pass k on. Pass
 k covers up to B - 2,050, so every unsaturated start time is decided once, with
 both neighbour pairs present, in exactly one pass.
@@ -397,7 +398,8 @@ both neighbour pairs present, in exactly one pass.
 A saturated run near the seam is the exception, because the runs are cut at
 the end of each pass. For runs shorter than 31, counted in pass k:
 
-* An isolated saturated start time at B - 2,049 is reported by both passes.
+* An isolated saturated start time at B - 2,049 is reported by both passes,
+  and the acceptance window keeps only the later report.
 * A run from B - 2,051 or earlier to exactly B - 2,048 is reported by neither.
 * A run from B - 2,052 or earlier to B - 2,047 or later is reported once, by
   pass k + 1, at the middle of its part in that pass.

@@ -59,6 +59,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+# Stitch the chains after the first global placement, where the flops have places, so
+# that pin placement and the second global placement see the chains.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.03

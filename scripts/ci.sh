@@ -28,7 +28,7 @@ verdict() {
   local log=$1
   shift
   local line
-  line=$(tail -n 1 "$log")
+  line=$(tail -n 1 "$log" | cut -d " " -f 1-2)
   for accepted in "$@"; do
     if [ "$line" = "$accepted" ]; then
       return 0

@@ -38,3 +38,21 @@ name = "rpt_*"
 modes = ["shift"]
 input_pct = [0, 45]
 output_pct = [0, 45]
+
+# Scan ports in func mode keep the shift mode's share of their own clock's period,
+# because the scan flops check setup on their scan input in every mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 40]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"
