@@ -64,6 +64,9 @@ Open:
   middle (review finding F2).
 * Coverage, gate-level simulation, the scan shift simulation and the four-state
   reset simulation have not been run.
+* The placed count, 48,617 cells, is 61% above the 30,000 estimate. The 4-lane
+  build is only 3.6% smaller and misses the throughput goal, so 8 lanes are
+  kept (see the sizing record in `runs/`).
 
 ## Using the repository
 
@@ -73,7 +76,7 @@ IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with NumPy.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, case regeneration, bench and mutants, flow through placement with the floorplan check, early sign-off |
+| `make ci` | the test command (CI runs it through `.ci/run`): model tests, case regeneration, bench and mutants, flow through placement with the floorplan check, early sign-off |
 | `make place` | synthesis, floorplan and placement in `build/flow` (`LANES=4` builds the 4-lane variant) |
 | `make place-check` | the flow through global placement and the floorplan and scan check |
 | `make picture` | the layout picture in `runs/` |
