@@ -710,7 +710,8 @@ detection read never meets an accumulation read.
    workload      sustained stream, prints ``FIGURE sample_cycles`` and gives the power activity
    stalls        ``rpt_ready`` stalls that fill the report queue
    config        configuration and restarts in the middle of the stream
-   core_reset    ``rst_n`` alone in mid-traffic, with an access in the first cycle after it
+   core_reset    ``rst_n`` alone in mid-traffic, with an access in the first cycle after it, and
+                 one minimum core reset in test mode, which bypasses the synchronizer
    tb_reset      ``tb_rst_n`` alone around a detection
    min_resets    both resets at their minimum lengths, alone and together, in every cycle of a time
                  base transfer

@@ -67,12 +67,26 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.03
 
 # Clock tree
-# The fanout limit of 8 binds the tree too.
+# The fanout limit of 8 binds the tree too. A buffer every 300 um rather than 100 um
+# took 0.5 ns off the insertion delay, because each stage costs about 0.1 ns and the
+# wire between them little.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
+# Build the register tree without the banks, then tap each street's branch for its
+# banks and hang the port registers on a tree of their own. Repair timing in the
+# post-tree hook, after the constraints are read again, so that the port delays follow
+# the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ACQ_SDC = $(SDC_FILE)
 
 # Routing
 export OR_SEED = 1
+
+# Finishing
+# Fill with plain filler cells, since decap cells are not wanted in this block.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Run
 export NUM_CORES = 8

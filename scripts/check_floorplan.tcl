@@ -24,7 +24,11 @@ foreach name {RESULTS_DIR CORE_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER} 
     exit 2
   }
 }
+# Check the placed database unless another is named
 set placed_odb $::env(RESULTS_DIR)/3_3_place_gp.odb
+if { [info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) != "" } {
+  set placed_odb $::env(CHECK_ODB)
+}
 set synth_odb $::env(RESULTS_DIR)/1_synth.odb
 foreach file [list $placed_odb $synth_odb] {
   if { ![file readable $file] } {

@@ -25,12 +25,15 @@ module acq_tb;
   localparam logic [1:0] MUST_INVALID = 2'd1;
   localparam logic [1:0] MUST_VALID = 2'd2;
 
+  localparam logic [9:0] RESERVED_FIRST_WORD = 10'h284;
+
   // Ports
   real period_ns = 8.6806;
   logic clk = 1'b0;
   logic tb_clk = 1'b0;
   logic rst_n = 1'b1;
   logic tb_rst_n = 1'b1;
+  logic test_mode = 1'b0;
   logic smp_valid = 1'b0;
   logic smp_ready;
   logic [9:0] smp_data = '0;
@@ -51,7 +54,7 @@ module acq_tb;
     .tb_clk    (tb_clk),
     .tb_rst_n  (tb_rst_n),
     .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_in   (8'h00),
     .scan_out  (scan_out)
   );
@@ -92,6 +95,7 @@ module acq_tb;
   int first_time_base_length = 3;
   bit measure_rate = 1'b0;
   bit want_stamp_restart = 1'b0;
+  bit bypass_check = 1'b0;
   bit draining = 1'b0;
 
   // Case data
@@ -326,7 +330,7 @@ module acq_tb;
 
     if (checks_on) begin
       // Check the ports in and after reset
-      if (!rst_n || core_edges < 3) begin
+      if (!rst_n || core_edges < (test_mode ? 1 : 3)) begin
         assert (!smp_ready) else flag_error($sformatf("smp_ready high %0d clk edges after the core reset", core_edges));
         assert (!rpt_valid) else flag_error($sformatf("rpt_valid high %0d clk edges after the core reset", core_edges));
       end
@@ -461,10 +465,12 @@ module acq_tb;
   // Pulse the core reset and offer a word from its start
   // The first pulse starts before the first clk edge, so no register is judged before reset acts.
   // The word is driven only after rst_n has fallen, so the reset cannot take it, and it must be taken
-  // at the fourth clk edge after the release because smp_ready may rise only at the third.
+  // at the fourth clk edge after the release because smp_ready may rise only at the third. In test
+  // mode the reset bypasses the two synchronizer flops, so the word is due two edges earlier.
   task automatic core_pulse(input int length, input bit listed, input bit offer_next, input logic [9:0] word);
     real phase;
     int taken_before;
+    int take_edge;
 
     phase = reset_jitter ? 0.3 + 0.4 * real'(draw(1000)) / 1000.0 : 0.4;
     if (cycle > 0) begin
@@ -501,15 +507,16 @@ module acq_tb;
     #(length * period_ns - 1.0);
     rst_n = 1'b1;
     first_take_edge = 0;
+    take_edge = test_mode ? 2 : 4;
     if (offer_next) begin
       do begin
         next_cycle();
       end while (taken_count == taken_before);
       smp_valid = 1'b0;
       $display("first transfer after the core reset at clk edge %0d", first_take_edge);
-      assert (first_take_edge == 4)
-        else flag_error($sformatf("first transfer after the core reset at clk edge %0d, expected edge 4",
-                                  first_take_edge));
+      assert (first_take_edge == take_edge)
+        else flag_error($sformatf("first transfer after the core reset at clk edge %0d, expected edge %0d",
+                                  first_take_edge, take_edge));
     end else begin
       next_cycle();
     end
@@ -767,6 +774,7 @@ module acq_tb;
         ready_bursts = 1'b1;
         reset_jitter = 1'b1;
         hold_before_reset = 1'b1;
+        bypass_check = 1'b1;
       end
       "tb_reset": begin
         case_names.push_back("tb_reset");
@@ -828,6 +836,23 @@ module acq_tb;
     core_pulse(first_core_length, 1'b0, 1'b0, '0);
     repeat (3) begin
       next_cycle();
+    end
+
+    // Pulse the core reset once in test mode
+    // Enter test mode only after the time base synchronizer has filled, since the bypass would otherwise
+    // release the time base early. Offer a first configuration word, whose address the next core reset
+    // clears, and return to functional mode once the core synchronizer has filled again.
+    if (bypass_check) begin
+      wait (tb_rst_n && tb_edges >= 3);
+      next_cycle();
+      test_mode = 1'b1;
+      $display("test mode on cycle %0d", cycle);
+      core_pulse(4, 1'b0, 1'b1, RESERVED_FIRST_WORD);
+      repeat (3) begin
+        next_cycle();
+      end
+      test_mode = 1'b0;
+      $display("test mode off cycle %0d", cycle);
     end
 
     // Drive each case from a core reset

@@ -1,0 +1,326 @@
+# Bank clock taps and timing repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lead 0.9
+set tap_cell sg13g2_buf_16
+
+# Time the built tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+proc late_arrival { pin } {
+  set vertex [lindex [$pin vertices] 0]
+  set worst 0.0
+  foreach side { max } {
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      set worst [expr { max($worst, [$path arrival]) }]
+    }
+    $paths finish
+  }
+  return [expr { $worst * 1e9 }]
+}
+
+# Walk from a register clock pin up to the root, and keep the nets above the last
+# clock gate, since the banks need the free-running clock.
+proc ungated_ancestors { iterm } {
+  set nets {}
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      lappend nets [list $net "" 0.0]
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_slgcp_* $master] } {
+      set nets {}
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    lappend nets [list $net $driver [late_arrival [sta::find_pin [$driver getName /]]]]
+    set input [lindex [lmap it [$inst getITerms] { expr { [$it isInputSignal] ? $it : [continue] } }] 0]
+    set net [$input getNet]
+  }
+  return $nets
+}
+
+# Group the bank pins by street
+set pins_by_street [dict create]
+foreach entry $::bank_clock_pins {
+  lassign $entry inst_name pin_name
+  regexp {g_street\\?\[(\d)\\?\]} $inst_name -> street
+  dict lappend pins_by_street $street [[$block findInst $inst_name] findITerm $pin_name]
+}
+
+foreach street [lsort [dict keys $pins_by_street]] {
+  set bank_pins [dict get $pins_by_street $street]
+
+  # Measure the street's registers
+  set arrivals {}
+  set registers {}
+  foreach inst [$block getInsts] {
+    if { [string first "g_street\\\[$street\\\]" [$inst getName]] != 0 } {
+      continue
+    }
+    set master [$inst getMaster]
+    if { [$master isBlock] || ![$master isSequential] } {
+      continue
+    }
+    foreach it [$inst getITerms] {
+      if { [[$it getMTerm] getSigType] eq "CLOCK" || [[$it getMTerm] getName] eq "CLK" } {
+        lappend arrivals [late_arrival [sta::find_pin [$it getName /]]]
+        lappend registers $it
+        break
+      }
+    }
+  }
+  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+
+  # Pick the register nearest the mean and walk up its branch
+  set best ""
+  set best_distance 1e9
+  foreach it $registers arrival $arrivals {
+    if { abs($arrival - $mean) < $best_distance } {
+      set best_distance [expr { abs($arrival - $mean) }]
+      set best $it
+    }
+  }
+  set ancestors [ungated_ancestors $best]
+
+  # Take the lowest net that still leaves the lead, whose driver has room for one more
+  # load under the fanout limit of 8, and lies within 700 um of the street's centre.
+  set xs [lmap it $bank_pins { lindex [$it getAvgXY] 1 }]
+  set ys [lmap it $bank_pins { lindex [$it getAvgXY] 2 }]
+  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+  set target [expr { $mean - $lead - 0.25 }]
+  set tap ""
+  set tap_arrival 0.0
+  set nearest ""
+  set nearest_distance 1e9
+  foreach entry $ancestors {
+    lassign $entry net driver arrival
+    set loads [expr { [llength [$net getITerms]] - ($driver eq "" ? 0 : 1) }]
+    set distance 0
+    if { $driver ne "" } {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set distance [expr { (abs($driver_x - $x) + abs($driver_y - $y)) / $dbu }]
+    }
+    if { $driver eq "" || $arrival > $target || $loads >= 8 } {
+      continue
+    }
+    if { $distance < 700 } {
+      set tap $net
+      set tap_arrival $arrival
+      break
+    }
+    if { $distance < $nearest_distance } {
+      set nearest_distance $distance
+      set nearest [list $net $arrival]
+    }
+  }
+  if { $tap eq "" } {
+    lassign $nearest tap tap_arrival
+  }
+
+  # Place the tap buffer in the street between the two bank columns
+  set name "bank_clock_tap_$street"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $tap
+  set tap_net [odb::dbNet_create $block "${name}_net"]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm X] connect $tap_net
+  foreach it $bank_pins {
+    $it connect $tap_net
+  }
+  puts [format "cts_post: street %d registers %d mean %.3f ns, tap on %s at %.3f ns" \
+    $street [llength $arrivals] $mean [$tap getName] $tap_arrival]
+}
+
+# Port register tap
+# Hang the registers on the sample and report ports, and the clock gates above them,
+# on a small tree of their own from the clock pin. Pin timing takes the insertion
+# delay out of their budgets, so they run ahead of the main tree; sign-off lists them
+# under [[timing.offset]].
+proc split_by_location { nodes } {
+  if { [llength $nodes] <= 8 } {
+    return [list $nodes]
+  }
+  set points [lmap it $nodes { list $it {*}[lrange [$it getAvgXY] 1 2] }]
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set index 2
+  if { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] } {
+    set index 1
+  }
+  set sorted [lmap point [lsort -integer -index $index $points] { lindex $point 0 }]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_by_location [lrange $sorted 0 [expr { $half - 1 }]]] \
+    [split_by_location [lrange $sorted $half end]]]
+}
+
+proc build_tree { sinks prefix { top 8 } } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set nodes $sinks
+  set level 0
+  while { [llength $nodes] > $top } {
+    set next {}
+    set index 0
+    foreach group [split_by_location $nodes] {
+      set xs [lmap it $group { lindex [$it getAvgXY] 1 }]
+      set ys [lmap it $group { lindex [$it getAvgXY] 2 }]
+      set name "${prefix}_${level}_${index}"
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation [expr { int([tcl::mathop::+ {*}$xs] / [llength $xs]) }] \
+        [expr { int([tcl::mathop::+ {*}$ys] / [llength $ys]) }]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "${name}_net"]
+      $net setSigType CLOCK
+      [$buffer findITerm X] connect $net
+      foreach it $group {
+        $it disconnect
+        $it connect $net
+      }
+      lappend next [$buffer findITerm A]
+      incr index
+    }
+    set nodes $next
+    incr level
+  }
+  return $nodes
+}
+
+# Remove tree buffers that no longer drive anything
+proc prune_buffers { net } {
+  while { $net != "NULL" && [llength [$net getITerms]] == 1 && [$net get1stBTerm] == "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Collect a gated net's sinks below the tree buffers, and remove those buffers
+proc take_subtree { net } {
+  set sinks {}
+  foreach it [$net getITerms] {
+    if { [$it isOutputSignal] } {
+      continue
+    }
+    set inst [$it getInst]
+    if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      set output [[$inst findITerm X] getNet]
+      lappend sinks {*}[take_subtree $output]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    } else {
+      lappend sinks $it
+    }
+  }
+  return $sinks
+}
+
+set port_cells [get_fanout -from [get_ports {smp_valid smp_data[*] rpt_ready}] -endpoints_only -only_cells]
+lappend port_cells {*}[get_fanin -to [get_ports {smp_ready rpt_valid rpt_data[*]}] -startpoints_only -only_cells]
+set port_sinks {}
+set port_gates {}
+set port_registers 0
+foreach cell [lsort -unique $port_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if { [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  incr port_registers
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set gate ""
+  while { $net != "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    if { [string match sg13g2_slgcp_* $driver_master] } {
+      set gate $driver_inst
+      break
+    }
+    set net [[$driver_inst findITerm A] getNet]
+  }
+  if { $gate eq "" } {
+    set old_net [$clock_pin getNet]
+    $clock_pin disconnect
+    prune_buffers $old_net
+    lappend port_sinks $clock_pin
+  } elseif { [lsearch -exact $port_gates $gate] < 0 } {
+    lappend port_gates $gate
+  }
+}
+
+foreach gate $port_gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set gate_sinks [take_subtree $gated_net]
+  foreach it [build_tree $gate_sinks "port_clock_[$gate getId]" 1] {
+    $it disconnect
+    $it connect $gated_net
+  }
+  set clock_pin [$gate findITerm CLK]
+  set old_net [$clock_pin getNet]
+  $clock_pin disconnect
+  prune_buffers $old_net
+  lappend port_sinks $clock_pin
+}
+
+# Drive the port tree from one buffer beside the clock pin, so that the pin's own net
+# gains a single short load.
+set clock_port [$block findBTerm clk]
+set top_nodes [build_tree $port_sinks port_clock]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] port_clock_root]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+$root setLocation [expr { [$pin_box xMax] + 5 * $dbu }] [$pin_box yMin]
+$root setPlacementStatus PLACED
+[$root findITerm A] connect [$clock_port getNet]
+set root_net [odb::dbNet_create $block port_clock_root_net]
+$root_net setSigType CLOCK
+[$root findITerm X] connect $root_net
+foreach it $top_nodes {
+  $it disconnect
+  $it connect $root_net
+}
+puts "cts_post: port tap serves $port_registers registers, [llength $port_gates] of them behind gates"
+
+global_connect
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+source $::env(ACQ_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Legalize the tap buffers
+detailed_placement
+
+# Repair setup and hold
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
+report_tns
