@@ -14,10 +14,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts route finish place-check clean-flow
+.PHONY: synth floorplan place cts grt route finish place-check clean-flow
 
 # Flow stages
-synth floorplan place cts route finish:
+synth floorplan place cts grt route finish:
 	$(ORFS) $@
 
 # Placement check
@@ -54,3 +54,33 @@ early:
 # Layout picture of the placed design
 picture:
 	openroad -python -exit scripts/layout_png.py $(RESULTS)/3_place.odb runs/placed.png
+
+# Layout to GDS
+.PHONY: layout place-check-final views signoff
+
+layout:
+	$(ORFS) finish
+
+# Floorplan and scan check on the final database
+place-check-final:
+	env $$($(ORFS) $(addprefix print-,$(CHECKED_SETTINGS)) | sed -n 's/^\([A-Z_]*\): /\1=/p') \
+		RESULTS_DIR=$(RESULTS) CHECK_ODB=$(RESULTS)/6_final.odb \
+		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# Hand-off views
+HANDOFF = build/handoff
+
+views:
+	mkdir -p $(HANDOFF)
+	for corner in slow typical fast; do \
+		CORNER=$$corner RESULTS=$(RESULTS) OUT=$(HANDOFF) openroad -exit -no_init scripts/views.tcl || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/acq.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/acq.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/acq.spef
+	cp $(RESULTS)/6_final.sdc $(HANDOFF)/acq.sdc
+	cp constraints/acq_func.sdc constraints/acq_shift.sdc $(HANDOFF)/
+
+# Full sign-off from a clean build
+signoff:
+	bash scripts/signoff.sh

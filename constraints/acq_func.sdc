@@ -13,10 +13,14 @@ set_clock_uncertainty -setup 3.0 [get_clocks tb_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks tb_clk]
 
 # Test controls
-# Hold scan shift off, so that every flop captures its functional input.
-set_case_analysis 0 [get_ports scan_en]
-# Hold test mode off, so that the reset synchronizers drive the resets.
-set_case_analysis 0 [get_ports test_mode]
+# Sign-off holds both test controls off. The flow leaves them free, so that it buffers
+# the scan enable's 7,400 loads and the reset bypass, and repairs hold on the shift paths.
+if { [info exists ::env(SIGNOFF_MODE)] } {
+  # Hold scan shift off, so that every flop captures its functional input.
+  set_case_analysis 0 [get_ports scan_en]
+  # Hold test mode off, so that the reset synchronizers drive the resets.
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -1,4 +1,4 @@
-include = "signoff/acq.limits.toml"
+include = ["signoff/acq.limits.toml", "signoff/acq.sources.toml"]
 design = "design.json"
 
 [files]
@@ -17,10 +17,27 @@ sdc = ["constraints/acq_func.sdc"]
 name = "shift"
 sdc = ["constraints/acq_shift.sdc"]
 
+# Resets
+# Test mode bypasses both reset synchronizers, and shift mode only shifts the chains.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the two-flop reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["tb_rst_n"]
+to = ["u_tb_reset_sync.stage"]
+modes = ["func"]
+reason = "time base reset pin, asserted asynchronously and released through the two-flop reset synchronizer on tb_clk"
+
+# Time base
 [[crossing]]
 scheme = "synchroniser"
-from = ["tb_rst_n"]
-reason = "time base reset pin, asynchronous to both clocks"
+from = ["u_timebase.count_gray", "u_timebase.count[26]", "u_timebase.running"]
+reason = "Gray-coded time base count and its run flag, each bit through a synchronizer into clk, of three flops for the count and two for the flag. Synthesis merges the count's top bit with the Gray code's, so it appears under the count's name."
 
 [power]
 corner = "slow_1p08V_125C"
@@ -56,3 +73,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
+
+# Port registers on their own short tree from the clock pin
+[[timing.offset]]
+name = ["u_input/entry_*", "u_input/smp_ready*", "u_report/entry_count*", "u_report/read_pointer*",
+  "u_report/report_free*", "u_report/rpt_data*", "u_report/rpt_valid*", "u_report/write_pointer*"]
+reason = "pin timing takes the insertion delay out of the sample and report budgets, so the registers on these ports hang on a short tree from the clock pin and run about 1.8 ns ahead of the main tree"

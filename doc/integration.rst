@@ -1,0 +1,252 @@
+Sikasso-ACQ integration notes
+=============================
+
+Sikasso-ACQ (top module ``acq``) is the burst acquisition engine of the
+gateway receiver die. It takes the sample stream from the west, searches it
+for beacon bursts and sends one time-stamped 64-bit report for each burst to
+the cancellation engine. You place it as one hard block with 16 SRAM macros
+inside, two clocks and one supply pair. These notes tell you what the block
+needs from the chip around it. The interface specification gives the port
+behaviour, and the specification gives the plan of the block.
+
+Outline and pins
+----------------
+
+In the current layout the die is 1,954.07 um wide and 3,114.515 um tall. The
+specification sets the final outline at RTL freeze from the measured cell
+area, and the pins keep the edges and layers given here. The SRAM field fills
+the north-east of the block above y = 1,051 um, and the logic sits in a strip
+along the west edge and a band along the south edge. All signal pins are on
+the west and south edges.
+
+.. table:: Pins by edge
+
+   =====  ======================================  =====  ======  ======================================
+   Edge   Pins                                    Count  Layer   Position
+   =====  ======================================  =====  ======  ======================================
+   west   ``smp_valid``, ``smp_ready``,           12     Metal3  30 um to 240 um below the SRAM field
+          ``smp_data``
+   west   ``clk``, ``rst_n``                      2      Metal3  between the sample and report ports
+   west   ``rpt_valid``, ``rpt_ready``,           66     Metal3  10 um to 330 um above the SRAM
+          ``rpt_data``                                           field's south edge
+   south  ``tb_clk``, ``tb_rst_n``, ``scan_en``,  20     Metal2  x = 40 um to 960 um
+          ``test_mode``, ``scan_in``,
+          ``scan_out``
+   =====  ======================================  =====  ======  ======================================
+
+The block routes its signals on Metal1 to Metal5 and draws its supply pins on
+TopMetal1. Its abstract view blocks every layer that it uses over the whole
+outline, so your routes cross the block on TopMetal2 only.
+
+Clocks and resets
+-----------------
+
+.. table:: Clocks
+
+   ==========  =====================  ================  ==========
+   Clock       Base revision          120 MHz revision  Scan shift
+   ==========  =====================  ================  ==========
+   ``clk``     8.6806 ns (115.2 MHz)  8.333 ns          40 ns
+   ``tb_clk``  100 ns (10 MHz)        100 ns            40 ns
+   ==========  =====================  ================  ==========
+
+``tb_clk`` is asynchronous to ``clk``, and in scan shift the tester drives
+both. The time base counts ``tb_clk`` edges in Gray code. The count crosses
+into ``clk`` through three-flop synchronizers and its run flag through
+two-flop synchronizers, and the block bounds this crossing in its own
+constraints. Declare the two clocks asynchronous in the chip's constraints.
+
+Both resets are active low. Each asserts asynchronously and is released
+through a two-flop synchronizer on its own clock. Keep the clock running
+during a reset, because the minimum length is counted in its cycles, and
+assert a reset away from an edge of its clock.
+
+.. table:: Resets
+
+   ============  ===============================
+   Reset         Minimum low time
+   ============  ===============================
+   ``rst_n``     4 ``clk`` cycles
+   ``tb_rst_n``  2 ``tb_clk`` cycles (200 ns)
+   ============  ===============================
+
+Hold ``test_mode`` and ``scan_en`` at 0 in functional operation. With
+``test_mode`` at 1 both reset synchronizers are bypassed and the resets come
+straight from their pins, so release them away from clock edges. ``scan_en``
+selects the scan input of every flop and drives the test enable of every
+clock gate, which opens all the gates while the chains shift.
+
+Port timing
+-----------
+
+In its own mode every signal port is timed against the clock at the block's
+pin, so the insertion delay inside the block comes out of the block's share.
+The input delay in the table below is your share, from the clock edge at the
+``clk`` pin to the signal at the block's pin, and the block uses the rest of
+the period. The output delay is likewise your share after the signal leaves
+the block. Every minimum delay is 0, so hold your inputs until the clock edge
+at the block's pin. The block's outputs do not change before that edge.
+
+.. table:: Port budgets, as a share of the clock period
+
+   ====================================  =====  =====================  =================
+   Ports                                 Mode   Clock                  Input and output
+   ====================================  =====  =====================  =================
+   ``smp_*``                             func   ``clk`` at the pin     65% each way
+   ``rpt_*``                             func   ``clk`` at the pin     45% each way
+   ``scan_in[6:0]``, ``scan_out[6:0]``   shift  ``clk`` at the pin     40% each way
+   ``scan_in[7]``, ``scan_out[7]``       shift  ``tb_clk`` at the pin  40% each way
+   ====================================  =====  =====================  =================
+
+The scan ports keep 40% of their chain clock's period in func mode too,
+because a scan flop checks setup on its scan input whatever ``scan_en``
+holds. Likewise the sample and report ports keep their shares of the shift
+period in shift mode. In the mode where a port is not used, its budget is
+counted from the mean clock arrival at its registers instead of the pin.
+
+The budgets assume that a ``sg13g2_buf_4`` drives each input and that each
+output sees 20 fF. With a weaker driver or a heavier load, time the port
+again with your own figures.
+
+The registers on the sample and report ports hang on a short clock tree of
+their own from the ``clk`` pin, so that the insertion delay leaves room in
+their share.
+
+.. table:: Clock arrival after clock-tree synthesis, slow corner
+
+   ========================  ===================================================
+   Registers                 Clock arrival
+   ========================  ===================================================
+   sample and report ports   by 1.61 ns, within the specification's 1.9 ns limit
+   rest of the ``clk`` tree  mean about 3.1 ns
+   ========================  ===================================================
+
+Supply and power grid
+---------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, and its SRAM array supply
+joins ``VDD`` inside. The supply pins are the block's TopMetal1 straps. They
+are 4 um wide and run north-south over the whole height of the core, one pair
+every 75.6 um. The first ``VSS`` strap is centred at x = 23.68 um and each
+``VDD`` strap lies 37.8 um east of a ``VSS`` strap, which gives 26 ``VSS``
+and 25 ``VDD`` straps in the current outline. The block draws nothing on
+TopMetal2.
+
+The block assumes that the chip runs TopMetal2 straps east-west across it and
+feeds it only where these straps cross a TopMetal1 pin of the same net.
+
+.. table:: Assumed chip straps on TopMetal2
+
+   ======================  ===========================================================
+   Property                Value
+   ======================  ===========================================================
+   direction               east-west, across the whole block
+   width                   10 um
+   order                   ``VDD`` and ``VSS`` alternating
+   pitch of each supply    100 um, so neighbouring straps lie 50 um apart centre to centre
+   ``VDD`` centres         y = 25 um + n x 100 um from the block's south edge
+   ``VSS`` centres         y = 75 um + n x 100 um from the block's south edge
+   feed points             775 for ``VDD`` and 806 for ``VSS`` in the current outline
+   ======================  ===========================================================
+
+The static IR-drop figure of the sign-off rests on exactly these feed points.
+Its list of feed points is generated from the block's grid at this strap
+pitch. If your straps lie elsewhere or at another pitch, have the drop
+analysed again with your feed points.
+
+Keep the kit's recommended rule TM2.bR on all your TopMetal2 over the block.
+Two TopMetal2 lines need 5 um of space where one of them is wider than 5 um
+and they run side by side for more than 50 um, and this holds for power
+straps and rings too. The assumed straps keep 40 um. They cover 20% of the block's area, so
+the kit's minimum global TopMetal2 density of 25% must come from the rest of
+the chip or from fill that keeps the same spacing.
+
+Static IR drop is held to 3% per rail at the slow corner, which is 32.4 mV of
+1.08 V. The block spends the whole budget itself, measured from the feed
+points. Any drop in your grid up to the feed points is therefore outside this
+budget and needs one of its own. The grid is frozen for the 120 MHz revision,
+whose current is higher, so the base grid is sized to 2.85%.
+
+Passes, coverage and replays
+----------------------------
+
+The cancellation engine sends each block of samples as a live pass followed
+by replays, back to back at the full rate. A pass starts on a change of the
+sample tag or on the restart command, a write to register 0x83. Two replays
+of one block carry the same tag, so send the restart command between them.
+Report bit 62 tells a live pass from a replayed one.
+
+A pass of B samples finishes start times 0 to B - 2,048. It reports
+unsaturated start times up to B - 2,050 and saturated runs up to B - 2,049,
+because a peak needs the two start times after it and a run only one. To
+cover every start time, consecutive blocks overlap by 2,051 samples. Accept
+reports with start time 2 or more from every pass but the first, and reports
+with start time B - 2,050 or less from every pass that another follows. Then
+every unsaturated start time is decided exactly once, with both neighbour
+pairs present.
+
+Each pass advances the stream by B - 2,051 new samples, which the live
+stream delivers in the time that the engine takes 4 (B - 2,051) samples. The
+live pass and R replays need (R + 1) B samples, so R <= 3 - 8,204 / B. The
+120 MHz revision keeps the ratio of engine rate to live rate and so the
+replay count.
+
+.. table:: Worked example for B = 32,768
+
+   =============================================  ============================
+   Quantity                                       Value
+   =============================================  ============================
+   start times finished by a pass                 0 to 30,720
+   unsaturated start times reported and accepted  0 to 30,718
+   last start time of a saturated run reported    30,719
+   new samples per pass                           30,717
+   first sample of pass k in the live stream      30,717 k
+   first start time accepted from pass k + 1      2, which is 30,719 in pass k
+   replay budget R                                2.75, so two full replays
+   =============================================  ============================
+
+A report at start time t from block k, live or replayed, lies at live stream
+index 30,717 k + t. The start time field holds 16 bits, so with blocks longer
+than 65,536 samples extend it from the position in the pass.
+
+Saturated runs near the seam are the exception, because each pass cuts its
+runs at its end. For runs shorter than 31 start times, counted in pass k, the
+specification, section Coverage and overlap, gives these outcomes.
+
+.. table:: Saturated runs at the seam between pass k and pass k + 1
+
+   ===============================================  ============================================
+   Run in pass k                                    Outcome
+   ===============================================  ============================================
+   isolated start time at B - 2,049                 both passes report it, and the acceptance
+                                                    window keeps the report of pass k + 1
+   from B - 2,051 or earlier to B - 2,048           neither pass reports it
+   from B - 2,052 or earlier to B - 2,047 or later  pass k + 1 reports it once, at the middle of
+                                                    its part in that pass
+   ===============================================  ============================================
+
+Test and tie-offs
+-----------------
+
+Every flop is a scan flop, in 8 chains. Chains 0 to 6 run on ``clk`` and
+chain 7 on ``tb_clk``. The chains are stitched by location in the layout, so
+the RTL ties ``scan_out`` low and only the layout netlist carries the chains.
+
+The SRAM macros are not reachable for test from outside. No pin of the block
+reaches their BIST ports, and the arrays sit on no scan chain, so the banks
+are exercised only through samples and reports. Inside the block each macro
+is tied off as follows.
+
+.. table:: SRAM tie-offs in each bank
+
+   ==============================================  ======  =================================
+   Pins                                            Tie     Reason
+   ==============================================  ======  =================================
+   ``A_BIST_EN``, ``B_BIST_EN``                    0       BIST off
+   every other ``A_BIST_*`` and ``B_BIST_*`` pin   0       unused while BIST is off
+   ``A_DLY``, ``B_DLY``                            1       required by the macro's datasheet
+   ``A_WEN``, ``A_DIN``, ``A_BM``                  0       port A only reads
+   ``B_REN``                                       0       port B only writes
+   ``B_BM``                                        all 1   port B writes whole words
+   ``B_DOUT``                                      open    port B only writes
+   ==============================================  ======  =================================

@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+# Full sign-off run
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+results=build/flow/results/ihp-sg13g2/acq/base
+out=build/signoff/full
+mkdir -p build/checks
+passed=0
+failed=0
+failures=""
+
+# Record one check's result
+record() {
+  local name=$1
+  local status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "signoff: PASS $name"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "signoff: FAIL $name (exit $status)"
+  fi
+}
+
+# Build the layout
+echo "signoff: flow to GDS"
+make layout > build/checks/flow.log 2>&1
+status=$?
+tail -n 20 build/checks/flow.log
+record flow $status
+
+# Check that the committed feed points match the grid
+echo "signoff: supply feed points"
+openroad -python -exit -no_init scripts/power_sources.py $results/6_final.odb "$SOURCE_PITCH" \
+  build/checks/sources.toml > build/checks/sources.log 2>&1 &&
+  diff build/checks/sources.toml signoff/acq.sources.toml
+record sources $?
+
+# Run the sign-off command
+echo "signoff: signoff run signoff/acq.toml"
+signoff run signoff/acq.toml -j "${JOBS:-8}" --out $out > build/checks/signoff.log 2>&1
+status=$?
+tail -n 60 build/checks/signoff.log
+line=$(tail -n 1 build/checks/signoff.log | cut -d " " -f 1-2)
+[ "$status" -eq 0 ] && [ "$line" = "SIGNOFF PASS" ]
+record signoff $?
+
+# Own checks on the final layout
+echo "signoff: scan shift through every chain"
+bash scripts/scan_shift.sh $results/6_final.v > build/checks/scan_shift.log 2>&1
+status=$?
+tail -n 5 build/checks/scan_shift.log
+record scan_shift $status
+
+echo "signoff: four-state reset simulation"
+bash scripts/four_state.sh $results/6_final.v > build/checks/four_state.log 2>&1
+status=$?
+tail -n 5 build/checks/four_state.log
+record four_state $status
+
+echo "signoff: floorplan and scan on the final database"
+make place-check-final > build/checks/floorplan.log 2>&1
+status=$?
+tail -n 30 build/checks/floorplan.log
+record floorplan $status
+
+for corner in slow typical fast; do
+  echo "signoff: clock insertion and skew, $corner corner"
+  spef=$out/parasitics/$corner.spef
+  CORNER=$corner ODB=$results/6_final.odb SDC=constraints/acq_func.sdc SPEF=$spef \
+    openroad -exit -no_init scripts/clock_report.tcl > build/checks/clock_$corner.log 2>&1
+  status=$?
+  grep -v '^\[' build/checks/clock_$corner.log | tail -n 20
+  record clock_$corner $status
+done
+
+echo "signoff: TopMetal2"
+$PYTHON_EXE scripts/check_topmetal2.py $results/6_final.gds > build/checks/topmetal2.log 2>&1
+status=$?
+cat build/checks/topmetal2.log
+record topmetal2 $status
+
+if [ -n "$failures" ]; then
+  echo "signoff: failed:$failures"
+fi
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
