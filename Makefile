@@ -84,3 +84,14 @@ views:
 # Full sign-off from a clean build
 signoff:
 	bash scripts/signoff.sh
+
+# Gate netlist checks
+NETLIST ?= $(RESULTS)/6_final.v
+
+.PHONY: scan-shift four-state
+
+scan-shift:
+	python3 scripts/scan_shift.py $(NETLIST)
+
+four-state:
+	python3 scripts/four_state.py $(NETLIST)

@@ -50,13 +50,13 @@ record signoff $?
 
 # Own checks on the final layout
 echo "signoff: scan shift through every chain"
-bash scripts/scan_shift.sh $results/6_final.v > build/checks/scan_shift.log 2>&1
+python3 scripts/scan_shift.py $results/6_final.v --work build/checks/scan_shift > build/checks/scan_shift.log 2>&1
 status=$?
 tail -n 5 build/checks/scan_shift.log
 record scan_shift $status
 
 echo "signoff: four-state reset simulation"
-bash scripts/four_state.sh $results/6_final.v > build/checks/four_state.log 2>&1
+python3 scripts/four_state.py $results/6_final.v --work build/checks/four_state > build/checks/four_state.log 2>&1
 status=$?
 tail -n 5 build/checks/four_state.log
 record four_state $status
