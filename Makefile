@@ -22,7 +22,7 @@ synth floorplan place cts grt route finish:
 
 # Placement check
 # Hand the check the flow's own values of the settings that it judges.
-CHECKED_SETTINGS = CORE_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CHECKED_SETTINGS = STARTING_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 place-check:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
@@ -46,7 +46,7 @@ cases-check:
 	diff -r build/cases tests/cases
 
 function:
-	signoff run signoff/acq.toml --only lock,design,bench,mutants -j 6 --out build/signoff/function
+	signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
 early:
 	signoff run signoff/acq.toml --early $(RESULTS)/3_3_place_gp.odb -j 6 --out build/signoff/early

@@ -39,10 +39,12 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 1
 
 # Floorplan
-# The grid has no ring, so the core margin only has to serve the pins.
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 1.6
-export CORE_MARGIN = 10
+# The outline is fixed at RTL freeze. It is the one that 52% starting utilization gave
+# at an aspect ratio of 1.6 and a 10 um core margin, which only has to serve the pins
+# since the grid has no ring.
+export DIE_AREA = 0 0 1954.07 3114.515
+export CORE_AREA = 10.08 11.34 1944.0 3103.38
+export STARTING_UTILIZATION = 52
 export REMOVE_ABC_BUFFERS = 1
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
@@ -63,6 +65,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # that pin placement and the second global placement see the chains.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_release.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.03
 
@@ -90,3 +93,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Run
 export NUM_CORES = 8
+# Skip the flow's own reports after each stage, which took four minutes at the clock
+# tree. Sign-off and the project's scripts report the figures.
+export SKIP_REPORT_METRICS = 1

@@ -69,6 +69,31 @@ for { set street 0 } { $street < 4 } { incr street } {
     [expr { double($gap_top) / $dbu }]]
 }
 
+# Street regions
+# Keep each street's logic in its street and at its mouth in the west strip. Left free,
+# the placer pulled 650 of street 0's cells into the south band, and their nets then
+# crossed a bank on the few open tracks of Metal2 and Metal4.
+set mouth_width [expr { 200 * $dbu }]
+set mouth_margin [expr { 30 * $dbu }]
+for { set street 0 } { $street < 4 } { incr street } {
+  set street_bottom [expr { $field_y + $street * $pair_pitch + $macro_height + $halo }]
+  set street_top [expr { $field_y + $street * $pair_pitch + $street_pitch - $halo }]
+  set region [odb::dbRegion_create $block street_$street]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr { $west_x - $halo }] $street_bottom [$core xMax] $street_top
+  odb::dbBox_create $region [expr { $west_x - $halo - $mouth_width }] \
+    [expr { $street_bottom - $mouth_margin }] [expr { $west_x - $halo }] [expr { $street_top + $mouth_margin }]
+  set group [odb::dbGroup_create $region street_$street]
+  set members 0
+  foreach inst [$block getInsts] {
+    if { [string first "g_street\\\[$street\\\]" [$inst getName]] == 0 && ![[$inst getMaster] isBlock] } {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "floorplan: street $street region holds $members cells"
+}
+
 # Pins
 # Put the sample port on the west edge below the field, the report port beside the
 # detector in the west strip, and clk and rst_n between them.

@@ -18,7 +18,7 @@ proc microns { value } {
 }
 
 # Read the settings and the databases
-foreach name {RESULTS_DIR CORE_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach name {RESULTS_DIR STARTING_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
     puts "check_floorplan: $name is not set"
     exit 2
@@ -62,10 +62,10 @@ puts "  core ([microns [$core xMin]] [microns [$core yMin]]) ([microns [$core xM
   height to width [format %.3f [expr { double([$core dy]) / [$core dx] }]]"
 puts "  synthesized area [format %.0f [expr { $synth_area / $dbu / $dbu }]] um2,\
   starting utilization [format %.2f $utilization]%"
-if { abs($utilization - $::env(CORE_UTILIZATION)) <= 1.0 } {
-  pass "utilization within 1 point of $::env(CORE_UTILIZATION)%"
+if { abs($utilization - $::env(STARTING_UTILIZATION)) <= 1.0 } {
+  pass "utilization within 1 point of $::env(STARTING_UTILIZATION)%"
 } else {
-  fail "starting utilization [format %.2f $utilization]% is not within 1 point of $::env(CORE_UTILIZATION)%"
+  fail "starting utilization [format %.2f $utilization]% is not within 1 point of $::env(STARTING_UTILIZATION)%"
 }
 
 # Banks

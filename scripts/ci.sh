@@ -55,7 +55,7 @@ flow_pid=$!
 
 # Run the bench and mutants meanwhile
 echo "ci: sign-off function checks"
-signoff run signoff/acq.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function > build/ci/function.log 2>&1
+signoff run signoff/acq.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function > build/ci/function.log 2>&1
 status=$?
 cat build/ci/function.log
 if [ $status -eq 0 ]; then
