@@ -597,6 +597,13 @@ and it and the detection read data are registered at the street mouths. Both
 are feed-forward, so that latency only moves the read issue time. Outside the
 macros the cells fill about 19% of 3.6 mm^2.
 
+Placement regions hold each street's logic in its street, and the detector,
+sequencer and report queue in the west strip, through global placement. They
+are released before legalization, so that repair and clock buffers may sit
+anywhere. Each street's energy register and its clock gate are moved to the
+street's mouth before the placement repair, so that the energy bus climbs the
+west strip and no bit of it crosses a bank.
+
 .. table:: Pins by edge
 
    =====  ==========================================================================================
@@ -629,6 +636,11 @@ gets one hold cell, about 900 cells in all, counted in the street area.
 ``tb_clk`` has a small tree in the south-west. The IHP fanout limit of 8
 applies to every tree.
 
+As built, the tree builder balances the registers alone, with a buffer every
+300 um. A hook then takes, for each street, the lowest branch that leaves the
+lead, has room for one more load and lies within 700 um of the street's
+centre, and drives the street's 8 SRAM clock pins from one buffer on it.
+
 Port registers
 ~~~~~~~~~~~~~~
 
@@ -643,6 +655,12 @@ Either the tree's mean insertion stays near 2 ns with the port registers within
 ``[[timing.offset]]`` with its reason. The sample inputs need added hold delay
 of about their registers' insertion delay. The report port carries 45% each
 way, which leaves 55% of the period less the insertion.
+
+The main tree's mean insertion came out at about 3.1 ns, so the port
+registers take the early tap. The 109 registers on the sample and report
+ports, and the report output gate above 64 of them, hang on a small tree of
+their own from a buffer beside the clock pin, and are listed under
+``[[timing.offset]]``.
 
 Scan
 ~~~~

@@ -64,6 +64,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Stitch the chains after the first global placement, where the flops have places, so
 # that pin placement and the second global placement see the chains.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/place_mouth.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_release.tcl
 export SETUP_SLACK_MARGIN = 0.05
@@ -86,6 +87,10 @@ export ACQ_SDC = $(SDC_FILE)
 
 # Routing
 export OR_SEED = 1
+# Let global routing finish with overflow, which this pass still has over the bank
+# field, and cap the detailed router's repair passes, so that the pass reaches GDS.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # Finishing
 # Fill with plain filler cells, since decap cells are not wanted in this block.

@@ -69,30 +69,49 @@ for { set street 0 } { $street < 4 } { incr street } {
     [expr { double($gap_top) / $dbu }]]
 }
 
-# Street regions
-# Keep each street's logic in its street and at its mouth in the west strip. Left free,
-# the placer pulled 650 of street 0's cells into the south band, and their nets then
-# crossed a bank on the few open tracks of Metal2 and Metal4.
-set mouth_width [expr { 200 * $dbu }]
-set mouth_margin [expr { 30 * $dbu }]
+# Placement regions
+# Hold each unit to its part of the floorplan through global placement. Left free, the
+# placer put 650 of street 0's cells in the south band and the detector under the
+# field, and their nets crossed the banks on the few open tracks of Metal2 and Metal4.
+proc make_region { name boxes prefixes } {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach prefix $prefixes {
+      if { [string first $prefix [$inst getName]] == 0 } {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "floorplan: region $name holds $members cells"
+}
+
+# Streets
+set field_west [expr { $west_x - $halo }]
 for { set street 0 } { $street < 4 } { incr street } {
   set street_bottom [expr { $field_y + $street * $pair_pitch + $macro_height + $halo }]
   set street_top [expr { $field_y + $street * $pair_pitch + $street_pitch - $halo }]
-  set region [odb::dbRegion_create $block street_$street]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr { $west_x - $halo }] $street_bottom [$core xMax] $street_top
-  odb::dbBox_create $region [expr { $west_x - $halo - $mouth_width }] \
-    [expr { $street_bottom - $mouth_margin }] [expr { $west_x - $halo }] [expr { $street_top + $mouth_margin }]
-  set group [odb::dbGroup_create $region street_$street]
-  set members 0
-  foreach inst [$block getInsts] {
-    if { [string first "g_street\\\[$street\\\]" [$inst getName]] == 0 && ![[$inst getMaster] isBlock] } {
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts "floorplan: street $street region holds $members cells"
+  make_region street_$street [list [list $field_west $street_bottom [$core xMax] $street_top]] \
+    [list "g_street\\\[$street\\\]"]
 }
+
+# West strip, beside the field, for the detection side and the report port
+make_region west_strip [list [list [$core xMin] [expr { $field_y - $halo }] $field_west [$core yMax]]] \
+  {u_detect/ u_sequencer/ u_report/}
+
+# The south band needs no region of its own. It is all that the regions leave, so the
+# sample path up to the energy unit and the few top-level cells are placed there.
 
 # Pins
 # Put the sample port on the west edge below the field, the report port beside the

@@ -33,8 +33,9 @@ tail -n 20 build/checks/flow.log
 record flow $status
 
 # Check that the committed feed points match the grid
+# The chip's TopMetal2 straps cross the block every 100 um for each supply.
 echo "signoff: supply feed points"
-openroad -python -exit -no_init scripts/power_sources.py $results/6_final.odb "$SOURCE_PITCH" \
+openroad -python -exit -no_init scripts/power_sources.py $results/6_final.odb 100 \
   build/checks/sources.toml > build/checks/sources.log 2>&1 &&
   diff build/checks/sources.toml signoff/acq.sources.toml
 record sources $?

@@ -1,0 +1,63 @@
+Congestion at global route
+==========================
+
+The first global route after the clock tree (run grt-1, commit b387658) ended
+with 23,780 overflows, almost all on the vertical layers::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          308676        105304           34.11%             1 /  3 / 6347
+   Metal4          755266        150134           19.88%             2 /  7 / 16575
+   Total          2732427        505876           18.51%            22 / 13 / 23780
+
+Sorting the congestion report by place showed that nine tenths of the
+overflow lay over the banks, in global-routing cells whose vertical capacity
+is zero. The banks block Metal1 to Metal4 and the block's Metal5 runs
+east-west, so no vertical wire can cross the field. The nets that tried came
+from the placement: 650 of street 0's cells and 180 of street 1's sat in the
+south band, below their own banks.
+
+Placement regions now hold each street's cells in its street through global
+placement, and the regions are released before legalization, since repair and
+clock buffers join no region. Run grt-2 (commit f441293) put every street's
+logic in its street, but its overflow rose to 38,722. The placer had moved the
+detector and the sequencer under the field, so the detection read data and the
+energy bus crossed the banks instead. A region for the west strip then put
+the detector, sequencer and report queue beside the field, as the plan
+intends, and run grt-3 came down to 23,262 overflows. This time the energy bus
+dominated: the street regions had placed each street's energy register in the
+middle of its street, and the bus ran to it straight over the banks.
+
+A region of its own for each street's energy register made the global
+placer diverge (GPL-0305), since it held only 33 cells. The register and its
+gate are instead moved to the street's mouth before the placement repair, and
+legalization spreads them there. Run grt-4 (commit of this record) then came
+to 20,444 overflows at two congestion iterations. With the flow's thirty
+iterations the overflow did not fall: the congestion reports read 18,061 after
+5 iterations, 17,605 after 10 and 32,401 after 15.
+
+In grt-4 the overflow has two causes that no placement region removes:
+
+* Control nets from the sequencer reach all four streets, and the placement
+  repair buffered them as one tree whose branches hop from street to street,
+  straight across the banks.
+* Along each street the capture data of the four banks run to one group
+  multiplexer and adder, and the write data run back, about 350 wires across
+  the middle of a street whose horizontal capacity is about 270 tracks. The
+  overflow sits within 20 um of the street's edges.
+
+The pass therefore goes on with the overflow allowed (``-allow_congestion``),
+so that it reaches GDS and a full sign-off run. The overflow is an open item.
+The fixes are a copy of each broadcast control at each street's mouth and a
+shorter path from the banks to the adder, and both change the RTL or the
+street's floorplan.
+
+.. table:: Global route, 2 congestion iterations, by run
+
+   ======  ====================================  ========  ========  ========
+   Run     Placement                             Metal2    Metal4    Total
+   ======  ====================================  ========  ========  ========
+   grt-1   no regions                            6,347     16,575    23,780
+   grt-2   street regions                        4,843     26,252    38,722
+   grt-3   street and west strip regions         3,691     17,606    23,262
+   grt-4   as grt-3, energy registers at mouths  2,996     10,597    20,444
+   ======  ====================================  ========  ========  ========
