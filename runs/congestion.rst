@@ -30,8 +30,7 @@ middle of its street, and the bus ran to it straight over the banks.
 A region of its own for each street's energy register made the global
 placer diverge (GPL-0305), since it held only 33 cells. The register and its
 gate are instead moved to the street's mouth before the placement repair, and
-legalization spreads them there. Run grt-4 (commit of this record) then came
-to 20,444 overflows at two congestion iterations. With the flow's thirty
+legalization spreads them there. The run then came to 20,444 overflows at two congestion iterations (grt-4, commit 531ae62). With the flow's thirty
 iterations the overflow did not fall: the congestion reports read 18,061 after
 5 iterations, 17,605 after 10 and 32,401 after 15.
 
@@ -61,3 +60,26 @@ street's floorplan.
    grt-3   street and west strip regions         3,691     17,606    23,262
    grt-4   as grt-3, energy registers at mouths  2,996     10,597    20,444
    ======  ====================================  ========  ========  ========
+
+Getting the pass through
+------------------------
+
+The routed pass (route-1) runs three congestion iterations and allows the
+overflow, which ends at 16,930 (Metal4 9,264, Metal5 4,169, Metal2 2,549)::
+
+   Metal2          308676        104092           33.72%             1 /  2 / 2549
+   Metal4          755266        130790           17.32%             2 /  6 / 9264
+   Total          2734168        497879           18.21%            20 / 11 / 16930
+
+Three settings were needed to reach detailed routing, and each is an open
+item of this pass:
+
+* Each call of ``global_route`` resets the congestion settings, and the
+  flow's incremental routes pass none, so they ran fifty iterations and then
+  stopped on the overflow (GRT-0116). A hook now adds both settings to every
+  incremental route.
+* The repair after global routing is skipped (``SKIP_INCREMENTAL_REPAIR``),
+  since each of its incremental routes took over ten minutes.
+* Antenna repair is skipped. Its first round found 205 violations and added
+  255 diodes, and the incremental route that followed had not ended after
+  twenty minutes.

@@ -79,3 +79,8 @@ reason = "the scan chains are stitched by location after global placement"
 name = ["u_input/entry_*", "u_input/smp_ready*", "u_report/entry_count*", "u_report/read_pointer*",
   "u_report/report_free*", "u_report/rpt_data*", "u_report/rpt_valid*", "u_report/write_pointer*"]
 reason = "pin timing takes the insertion delay out of the sample and report budgets, so the registers on these ports hang on a short tree from the clock pin and run about 1.8 ns ahead of the main tree"
+
+# Generated feed points, written again from the final layout by make signoff
+[[rebuilt]]
+committed = "signoff/acq.sources.toml"
+built = "build/checks/sources.toml"
