@@ -2,21 +2,37 @@ Runs
 ====
 
 Each row is one flow run at the slow corner (1.08 V, 125 C) with the func
-constraints, scan flops in and ideal clocks. Setup and hold are the worst
-slack in ns, TNS is the total negative setup slack, and overflow is global
-placement's final overflow. Area is the standard-cell area after detailed
-placement. No run has been routed yet, so no DRC count exists.
+constraints and scan flops in. Setup and hold are the worst slack in ns, TNS
+is the total negative setup slack, and overflow is global placement's final
+overflow for the placement runs and the global router's total overflow for
+the others. Placement runs use ideal clocks, later runs the built tree with
+parasitics estimated from placement. Area is the standard-cell area after
+detailed placement.
 
 .. table:: Flow runs
 
-   ==========  =====  ========  ===========  ======  ======  =====  ========  ====  =============
-   Run         LANES  Commit    Stage        WNS     TNS     Hold   Overflow  DRC   Area (um2)
-   ==========  =====  ========  ===========  ======  ======  =====  ========  ====  =============
-   place-1     8      9243491   placement    -0.09   -0.09   -0.75  0.0997    --    835,502
-   place-1-l4  4      9243491   placement    0.00    0.00    -0.75  --        --    815,854
-   place-2     8      see text  placement    -33.23  -65.73  -0.70  --        --    840,267
-   place-3     8      a02b732   placement    +0.11   0.00    -0.70  0.0993    --    840,198
-   ==========  =====  ========  ===========  ======  ======  =====  ========  ====  =============
+   ==========  =====  ========  ============  ======  ======  =====  ========  =======  =============
+   Run         LANES  Commit    Stage         WNS     TNS     Hold   Overflow  DRC      Area (um2)
+   ==========  =====  ========  ============  ======  ======  =====  ========  =======  =============
+   place-1     8      9243491   placement     -0.09   -0.09   -0.75  0.0997    --       835,502
+   place-1-l4  4      9243491   placement     0.00    0.00    -0.75  --        --       815,854
+   place-2     8      see text  placement     -33.23  -65.73  -0.70  --        --       840,267
+   place-3     8      a02b732   placement     +0.11   0.00    -0.70  0.0993    --       840,198
+   cts-1       8      492bd03   clock tree    -2.07   --      --     --        --       --
+   cts-4       8      b387658   clock tree    +0.08   0.00    +0.03  --        --       --
+   grt-1       8      b387658   global route  --      --      --     23,780    --       --
+   grt-2       8      f441293   global route  --      --      --     38,722    --       --
+   grt-3       8      see text  global route  --      --      --     23,262    --       --
+   grt-4       8      531ae62   global route  --      --      --     20,444    --       --
+   route-1     8      3c0fc99   detailed      --      --      --     16,930    see text --
+   ==========  =====  ========  ============  ======  ======  =====  ========  =======  =============
+
+The global route overflows of grt-1 to grt-4 are after two congestion
+iterations, route-1's after three. In route-1 the detailed router's violation
+count fell from 63,643 after its first pass to 15,474 after its eighth, and
+the log then shows a further phase at 29,044. The run had not written its
+routed database when it was stopped, so it has no timing, DRC or LVS figures. cts-1 is the first tree before the port tap, timed on the path to
+``smp_ready`` alone.
 
 The records below explain the runs that decided something.
 
@@ -24,3 +40,5 @@ The records below explain the runs that decided something.
 
    sizing
    placement
+   clock_tree
+   congestion
