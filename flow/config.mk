@@ -87,19 +87,12 @@ export ACQ_SDC = $(SDC_FILE)
 
 # Routing
 export OR_SEED = 1
-# Let global routing finish with overflow, which this pass still has over the bank
-# field, and cap the detailed router at eight passes, so that the pass reaches GDS.
-# Thirty congestion iterations did not lower the overflow and took 40 minutes, so
-# three are run.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 8
-# Skip the repair after global routing, whose incremental routes took over ten minutes
-# each on this overflow. Timing was repaired after the clock tree.
-export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
-# Skip antenna repair in this pass. Its first round found 205 violations and added
-# 255 diodes, and each round's incremental route on the overflow took over ten minutes.
-export SKIP_ANTENNA_REPAIR = 1
+# Global routing must end without overflow, so it is not allowed here. The street
+# mouth buffers, the per-street scan order and the zone clock taps keep every wire
+# off the banks.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
+# Repair antennas after global routing, and again after detailed routing.
+export SKIP_ANTENNA_REPAIR = 0
 
 # Finishing
 # Fill with plain filler cells, since decap cells are not wanted in this block.

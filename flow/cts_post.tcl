@@ -93,10 +93,12 @@ foreach street [lsort [dict keys $pins_by_street]] {
   set ancestors [ungated_ancestors $best]
 
   # Take the lowest net that still leaves the lead, whose driver has room for one more
-  # load under the fanout limit of 8, and lies within 700 um of the street's centre.
-  set xs [lmap it $bank_pins { lindex [$it getAvgXY] 1 }]
+  # load under the fanout limit of 8, and lies within 700 um of the street's mouth.
+  # The tap sits at the mouth, so that its input comes from the west strip and its
+  # output runs along the street, and neither crosses a bank.
+  set xs [lmap it $bank_pins { [[$it getInst] getBBox] xMin }]
   set ys [lmap it $bank_pins { lindex [$it getAvgXY] 2 }]
-  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  set x [expr { [tcl::mathfunc::min {*}$xs] - 20 * $dbu }]
   set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
   set target [expr { $mean - $lead - 0.25 }]
   set tap ""
@@ -128,7 +130,7 @@ foreach street [lsort [dict keys $pins_by_street]] {
     lassign $nearest tap tap_arrival
   }
 
-  # Place the tap buffer in the street between the two bank columns
+  # Place the tap buffer at the street's mouth
   set name "bank_clock_tap_$street"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] $name]
   $buffer setLocation $x $y

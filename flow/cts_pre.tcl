@@ -15,3 +15,74 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts_pre: took [llength $::bank_clock_pins] bank clock pins off the clock net"
+
+# Field geometry
+source [file join [file dirname [info script]] field.tcl]
+
+# Zone taps
+# Split the clock pin's loads into the south band, the west strip and the four
+# streets, each a rectangle, and drive each zone from a tap buffer of its own. The
+# tree builder spreads one tree over the whole core, and its branches then crossed the
+# banks, where Metal1 to Metal4 are blocked. The taps of the streets sit at their
+# mouths and the others at the foot of the west strip, so the trunk between the clock
+# pin and the taps stays in the west strip.
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+set zone_loads [dict create]
+foreach iterm [$clock_net getITerms] {
+  set box [[$iterm getInst] getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set zone west
+  if { $y < $::field_bottom } {
+    set zone south
+  } elseif { $x >= $::field_west } {
+    foreach street [array names ::street_bottom] {
+      if { $y >= $::street_bottom($street) && $y <= $::street_top($street) } {
+        set zone street_$street
+      }
+    }
+  }
+  dict lappend zone_loads $zone $iterm
+}
+
+set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
+set mouth_x [expr { $::field_west - 40 * $dbu }]
+set foot_y [expr { $::field_bottom - 40 * $dbu }]
+set ::clock_tap_nets {}
+dict for {zone loads} $zone_loads {
+  if { [regexp {street_(\d)} $zone -> street] } {
+    set location [list $mouth_x [expr { ($::street_bottom($street) + $::street_top($street)) / 2 }]]
+  } elseif { $zone eq "west" } {
+    set location [list $mouth_x [expr { $::field_bottom + 40 * $dbu }]]
+  } else {
+    set location [list $mouth_x $foot_y]
+  }
+  set tap [odb::dbInst_create $block $tap_master clock_tap_$zone]
+  $tap setLocation {*}$location
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block clock_tap_${zone}_net]
+  $tap_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  [$tap findITerm A] connect $clock_net
+  [$tap findITerm X] connect $tap_net
+  lappend ::clock_tap_nets [$tap_net getName]
+  puts "cts_pre: tap $zone drives [llength $loads] clock pins"
+}
+
+# Build the trunk, each zone and each gated branch
+set clock_nets [concat [list [$clock_net getName]] $::clock_tap_nets]
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend clock_nets [[[$block findBTerm tb_clk] getNet] getName]
+# Pass the names as plain words, since the tree builder reads braces as part of a name.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -clk_nets [join $clock_nets " "]]
+puts "cts_pre: [llength $clock_nets] clock nets for the tree builder"

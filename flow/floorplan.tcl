@@ -26,11 +26,13 @@ set west_x [expr { $east_x - $macro_width - 2 * $halo }]
 
 # Rows
 # Street w lies between a lower bank, mirrored so that its pins face up, and an upper
-# bank in R0, whose pins face down. Both bottoms sit on rows. 76 rows from the lower to
-# the upper bank leave 67.5 um between them, of which 16 rows hold cells once the
-# halos are taken off. The next pair starts 60 rows above the upper bank.
-set street_pitch [expr { 76 * $row_height }]
-set pair_pitch [expr { (76 + 60) * $row_height }]
+# bank in R0, whose pins face down. Both bottoms sit on rows. 92 rows from the lower to
+# the upper bank leave 128 um between them, of which 32 rows hold cells once the
+# halos are taken off. The next pair starts 60 rows above the upper bank. Streets of
+# 16 rows were 66% full and overflowed in global routing, while the south band below
+# the field was 30% full.
+set street_pitch [expr { 92 * $row_height }]
+set pair_pitch [expr { (92 + 60) * $row_height }]
 set top_upper_y [expr { [$core yMin] + ([$core dy] - $macro_height) / $row_height * $row_height }]
 set field_y [expr { $top_upper_y - $street_pitch - 3 * $pair_pitch }]
 
