@@ -574,8 +574,12 @@ upright on Metal4 and are crossed by the block's Metal5 straps. All their
 signal pins lie on the south long edge in R0. The field sits in the north-east
 corner, 2 columns by 8 rows. Two columns take 2 x 685.49 = 1,371 um of the 1,390
 um between x = 550 um and x = 1,940 um. Eight rows take 1,758 um and 4 streets
-of about 60 um (15 cell rows of 3.78 um) another 240 um, so 1,998 um of the
-2,030 um between y = 1,070 um and y = 3,100 um, leaving 32 um for halos.
+of 128 um (32 cell rows of 3.78 um inside the halos) another 512 um, so the
+field spans y = 809 um to y = 3,100 um.
+
+The plan first gave each street about 60 um. The streets were then 66% full,
+while the south band was 30% full, and global routing overflowed along them.
+Doubling the streets left the south band 39% full.
 
 The macros are paired across the 4 horizontal streets. The upper macro of each
 pair is R0 and the lower one MX, so both face the street. Street w holds word
@@ -590,7 +594,7 @@ Logic placement and pins
 
 The street mouths open west into a logic strip (x below 550 um) that carries
 the energy bus and the detection read data, with the sequencer, detector and
-report queue. The south band (y below 1,070 um) holds the input unit,
+report queue. The south band (y below 809 um) holds the input unit,
 configuration, code store, window, lanes, DFT and energy unit, near the sample
 port. The energy bus runs about 2.9 mm to the farthest street, about 1.2 ns,
 and it and the detection read data are registered at the street mouths. Both
@@ -603,6 +607,14 @@ are released before legalization, so that repair and clock buffers may sit
 anywhere. Each street's energy register and its clock gate are moved to the
 street's mouth before the placement repair, so that the energy bus climbs the
 west strip and no bit of it crosses a bank.
+
+The banks block Metal1 to Metal4, and the block's Metal5 runs east-west, so no
+wire can cross the field from north to south. The placement repair buffers a
+net along its Steiner tree, which ignores the banks. Before the repair, every
+net that enters or leaves a street is therefore given a buffer at the street's
+mouth, and every net between the south band and the core above it a buffer at
+the foot of the west strip. The core reset, the scan enable and the
+sequencer's controls reach the streets in this way.
 
 .. table:: Pins by edge
 
@@ -636,10 +648,14 @@ gets one hold cell, about 900 cells in all, counted in the street area.
 ``tb_clk`` has a small tree in the south-west. The IHP fanout limit of 8
 applies to every tree.
 
-As built, the tree builder balances the registers alone, with a buffer every
-300 um. A hook then takes, for each street, the lowest branch that leaves the
-lead, has room for one more load and lies within 700 um of the street's
-centre, and drives the street's 8 SRAM clock pins from one buffer on it.
+As built, the clock pin drives six zone taps, one for the south band, one for
+the west strip and one for each street. The trunk from the pin to the taps
+runs up the west strip, and each tap drives a tree of its own inside its zone,
+so that no clock wire crosses a bank. The tree builder balances the registers
+alone, with a buffer every 300 um. A hook then takes, for each street, the
+lowest branch that leaves the lead, has room for one more load and lies within
+700 um of the street's mouth. It drives the street's 8 SRAM clock pins from
+one buffer at the mouth.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -656,7 +672,7 @@ Either the tree's mean insertion stays near 2 ns with the port registers within
 of about their registers' insertion delay. The report port carries 45% each
 way, which leaves 55% of the period less the insertion.
 
-The main tree's mean insertion came out at about 3.1 ns, so the port
+The main tree's mean insertion came out at 2.5 to 2.8 ns, so the port
 registers take the early tap. The 109 registers on the sample and report
 ports, and the report output gate above 64 of them, hang on a small tree of
 their own from a buffer beside the clock pin, and are listed under

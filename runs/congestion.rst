@@ -83,3 +83,63 @@ item of this pass:
 * Antenna repair is skipped. Its first round found 205 violations and added
   255 diodes, and the incremental route that followed had not ended after
   twenty minutes.
+
+Keeping the wires off the banks
+-------------------------------
+
+The route-1 database showed where the overflow came from. The streets were
+66% full (57,614 um2 of cells in street 0's 87,300 um2), while the south band
+was 30% full. In run grt-5 the streets were made 128 um wide instead of
+67.5 um, which left the south band 39% full, and the nets that reach more than
+one street got a buffer at each street's mouth. The overflow fell to 4,148,
+and every remaining overflow lay over a bank::
+
+   Metal2          309505        119801           38.71%             0 /  1 / 181
+   Metal4          757608        143735           18.97%             0 /  2 / 3967
+   Total          2724986        544903           20.00%             0 /  3 / 4148
+
+Sorting the congestion report by net gave three causes, each a net that ran
+north and south across the field:
+
+* The energy bus to the far streets (2,323 overflows). The placement repair
+  had buffered it along its Steiner tree, which ignores the banks, and the
+  legalizer moved the buffers into the nearest street.
+* The clock tree (about 940). The tree builder spreads one tree over the
+  whole core, and branches such as ``clkbuf_5_20__f_clk_regs`` in street 1
+  drove leaf buffers in street 3.
+* Scan links and the detection read data between a street and the west strip
+  (about 550).
+
+Three changes followed. Every net that enters or leaves a street now passes a
+buffer at the street's mouth, and every net between the south band and the
+core above it a buffer at the foot of the west strip, so that the repair's
+trees lie in one zone each. The clock pin drives one tap for each zone, and
+each tap a tree of its own, with the bank clock taps at the mouths. Run grt-6
+tried the clock taps alone and came to 2,966. Run grt-7 had all three and
+routed without overflow. Its global route took 20 seconds, against 440 in
+route-1::
+
+   Metal2          309505        130475           42.16%             0 /  0 /  0
+   Metal4          757608        130278           17.20%             0 /  0 /  0
+   Total          2725494        542525           19.91%             0 /  0 /  0
+
+.. table:: Global route, 3 congestion iterations, by run
+
+   ======  ==========================================================  ========  ========  ========
+   Run     Placement and tree                                          Metal2    Metal4    Total
+   ======  ==========================================================  ========  ========  ========
+   route-1 grt-4 floorplan                                             2,549     9,264     16,930
+   grt-5   128 um streets, mouth buffers on nets to several streets    181       3,967     4,148
+   grt-6   as grt-5, a clock tap for each zone                         211       2,755     2,966
+   grt-7   mouth buffers on every street net, foot buffers, taps       0         0         0
+   ======  ==========================================================  ========  ========  ========
+
+The zone trees also shortened the clock. After the tree, the streets' mean
+insertion is 2.5 to 2.8 ns at the slow corner, against 3.2 to 3.4 ns with
+the single tree of grt-5, and setup and hold slack end at +0.05 and +0.03 ns with 1,476 hold
+buffers. The gated branches under each tap are not balanced against each
+other, which the repair after the tree absorbs.
+
+With the overflow gone, the pass-1 settings are withdrawn. Global routing
+refuses overflow again, the repair after global routing and antenna repair
+run, and the detailed router has no cap on its passes.

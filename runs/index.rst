@@ -25,13 +25,20 @@ detailed placement.
    grt-3       8      see text  global route  --      --      --     23,262    --       --
    grt-4       8      531ae62   global route  --      --      --     20,444    --       --
    route-1     8      3c0fc99   detailed      --      --      --     16,930    see text --
+   grt-5       8      see text  global route  --      --      --     4,148     --       --
+   grt-6       8      see text  global route  --      --      --     2,966     --       --
+   cts-5       8      9133453   clock tree    +0.05   0.00    +0.03  --        --       --
+   grt-7       8      9133453   global route  --      --      --     0         --       --
    ==========  =====  ========  ============  ======  ======  =====  ========  =======  =============
 
 The global route overflows of grt-1 to grt-4 are after two congestion
-iterations, route-1's after three. In route-1 the detailed router's violation
+iterations, those of route-1 and grt-5 to grt-7 after three. grt-5 and grt-6
+were trial states between two commits, and the record "Congestion at global
+route" gives their settings. In route-1 the detailed router's violation
 count fell from 63,643 after its first pass to 15,474 after its eighth, and
 the log then shows a further phase at 29,044. The run had not written its
-routed database when it was stopped, so it has no timing, DRC or LVS figures. cts-1 is the first tree before the port tap, timed on the path to
+routed database when it was stopped, so it has no timing, DRC or LVS figures.
+cts-1 is the first tree before the port tap, timed on the path to
 ``smp_ready`` alone.
 
 The records below explain the runs that decided something.
