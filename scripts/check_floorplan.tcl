@@ -155,8 +155,8 @@ if { [array size place] == 16 } {
     }
     set street_height [expr { [$upper yMin] - [$lower yMax] }]
     puts "  street $street from y [microns [$lower yMax]] to [microns [$upper yMin]], [microns $street_height] um high"
-    if { $street_height < 55 * $dbu || $street_height > 70 * $dbu } {
-      fail "street $street is [microns $street_height] um high, planned about 60 um"
+    if { $street_height < 120 * $dbu || $street_height > 135 * $dbu } {
+      fail "street $street is [microns $street_height] um high, planned 128 um"
     }
     if { $street > 0 && [$lower yMin] <= [[$place([expr { $street - 1 }],2) getBBox] yMax] } {
       fail "street $street lies below street [expr { $street - 1 }]"
