@@ -40,14 +40,13 @@ openroad -python -exit -no_init scripts/power_sources.py $results/6_final.odb 10
   diff build/checks/sources.toml signoff/acq.sources.toml
 record sources $?
 
-# Run the sign-off command
+# Run the sign-off command in the background
+# The own checks below need only the layout, and the clock reports wait for the
+# parasitics that the command extracts.
 echo "signoff: signoff run signoff/acq.toml"
-signoff run signoff/acq.toml -j "${JOBS:-8}" --out $out > build/checks/signoff.log 2>&1
-status=$?
-tail -n 60 build/checks/signoff.log
-line=$(tail -n 1 build/checks/signoff.log | cut -d " " -f 1-2)
-[ "$status" -eq 0 ] && [ "$line" = "SIGNOFF PASS" ]
-record signoff $?
+# Set RECORD=1 to write the run's figures to runs/signoff.csv.
+signoff run signoff/acq.toml -j "${JOBS:-8}" ${RECORD:+--record} --out $out > build/checks/signoff.log 2>&1 &
+signoff_pid=$!
 
 # Own checks on the final layout
 echo "signoff: scan shift through every chain"
@@ -68,6 +67,20 @@ status=$?
 tail -n 30 build/checks/floorplan.log
 record floorplan $status
 
+echo "signoff: TopMetal2"
+$PYTHON_EXE scripts/check_topmetal2.py $results/6_final.gds > build/checks/topmetal2.log 2>&1
+status=$?
+cat build/checks/topmetal2.log
+record topmetal2 $status
+
+echo "signoff: waiting for the sign-off command"
+wait $signoff_pid
+status=$?
+tail -n 60 build/checks/signoff.log
+line=$(tail -n 1 build/checks/signoff.log | cut -d " " -f 1-2)
+[ "$status" -eq 0 ] && [ "$line" = "SIGNOFF PASS" ]
+record signoff $?
+
 for corner in slow typical fast; do
   echo "signoff: clock insertion and skew, $corner corner"
   spef=$out/parasitics/$corner.spef
@@ -77,12 +90,6 @@ for corner in slow typical fast; do
   grep -v '^\[' build/checks/clock_$corner.log | tail -n 20
   record clock_$corner $status
 done
-
-echo "signoff: TopMetal2"
-$PYTHON_EXE scripts/check_topmetal2.py $results/6_final.gds > build/checks/topmetal2.log 2>&1
-status=$?
-cat build/checks/topmetal2.log
-record topmetal2 $status
 
 if [ -n "$failures" ]; then
   echo "signoff: failed:$failures"
