@@ -68,7 +68,11 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/place_mouth.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_release.tcl
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.03
+# A hold margin of 0.03 ns left 41 SRAM data inputs 0.12 ns short once extracted.
+export HOLD_SLACK_MARGIN = 0.12
+# Repair capacitance to 80% of each limit, since the extracted loads came out up to
+# 17% above the estimates that the repair sees.
+export CAP_MARGIN = 20
 
 # Clock tree
 # The fanout limit of 8 binds the tree too. A buffer every 300 um rather than 100 um

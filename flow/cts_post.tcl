@@ -307,6 +307,31 @@ foreach it $top_nodes {
 }
 puts "cts_post: port tap serves $port_registers registers, [llength $port_gates] of them behind gates"
 
+# Fanout repair
+# Split every clock buffer's loads into groups of 8 at most. The tree builder puts no
+# buffer on branches shorter than the buffer distance, so the root buffer of a small
+# tree drove all of its 16 or 32 branch buffers, over the limit of 8.
+set split 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set loads [lmap it [$net getITerms] { expr { [$it isOutputSignal] ? [continue] : $it } }]
+  if { [llength $loads] <= 8 } {
+    continue
+  }
+  foreach it [build_tree $loads "clock_fanout_$split"] {
+    $it disconnect
+    $it connect $net
+  }
+  incr split
+}
+puts "cts_post: split the loads of $split clock buffers"
+
 global_connect
 
 # Port budgets follow the tree

@@ -80,6 +80,11 @@ name = ["u_input/entry_*", "u_input/smp_ready*", "u_report/entry_count*", "u_rep
   "u_report/report_free*", "u_report/rpt_data*", "u_report/rpt_valid*", "u_report/write_pointer*"]
 reason = "pin timing takes the insertion delay out of the sample and report budgets, so the registers on these ports hang on a short tree from the clock pin and run about 1.8 ns ahead of the main tree"
 
+# Report queue entries on the same tree
+[[timing.offset]]
+name = ["u_report/g_entry*"]
+reason = "rpt_ready enables the report queue's entry clock gates, so the gates and the 448 entry registers behind them hang on the port registers' short tree, and a scan chain that starts or ends on an entry register meets its scan port about 1 ns ahead of the mean"
+
 # Generated feed points, written again from the final layout by make signoff
 [[rebuilt]]
 committed = "signoff/acq.sources.toml"
