@@ -5,8 +5,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 results=build/flow/results/ihp-sg13g2/acq/base
-out=build/signoff/full
-mkdir -p build/checks
+# Set SIGNOFF_OUT and SIGNOFF_LOGS to keep a second run apart from the first.
+out=${SIGNOFF_OUT:-build/signoff/full}
+logs=${SIGNOFF_LOGS:-build/checks}
+mkdir -p build/checks $logs
 passed=0
 failed=0
 failures=""
@@ -27,16 +29,16 @@ record() {
 
 # Build the layout
 echo "signoff: flow to GDS"
-make layout > build/checks/flow.log 2>&1
+make layout > $logs/flow.log 2>&1
 status=$?
-tail -n 20 build/checks/flow.log
+tail -n 20 $logs/flow.log
 record flow $status
 
 # Check that the committed feed points match the grid
 # The chip's TopMetal2 straps cross the block every 100 um for each supply.
 echo "signoff: supply feed points"
 openroad -python -exit -no_init scripts/power_sources.py $results/6_final.odb 100 \
-  build/checks/sources.toml > build/checks/sources.log 2>&1 &&
+  build/checks/sources.toml > $logs/sources.log 2>&1 &&
   diff build/checks/sources.toml signoff/acq.sources.toml
 record sources $?
 
@@ -45,49 +47,51 @@ record sources $?
 # parasitics that the command extracts.
 echo "signoff: signoff run signoff/acq.toml"
 # Set RECORD=1 to write the run's figures to runs/signoff.csv.
-signoff run signoff/acq.toml -j "${JOBS:-8}" ${RECORD:+--record} --out $out > build/checks/signoff.log 2>&1 &
+signoff run signoff/acq.toml -j "${JOBS:-8}" ${RECORD:+--record} --out $out > $logs/signoff.log 2>&1 &
 signoff_pid=$!
 
 # Own checks on the final layout
 echo "signoff: scan shift through every chain"
-python3 scripts/scan_shift.py $results/6_final.v --work build/checks/scan_shift > build/checks/scan_shift.log 2>&1
+python3 scripts/scan_shift.py $results/6_final.v --work $logs/scan_shift > $logs/scan_shift.log 2>&1
 status=$?
-tail -n 5 build/checks/scan_shift.log
+tail -n 5 $logs/scan_shift.log
 record scan_shift $status
 
 echo "signoff: four-state reset simulation"
-python3 scripts/four_state.py $results/6_final.v --work build/checks/four_state > build/checks/four_state.log 2>&1
+python3 scripts/four_state.py $results/6_final.v --work $logs/four_state > $logs/four_state.log 2>&1
 status=$?
-tail -n 5 build/checks/four_state.log
+tail -n 5 $logs/four_state.log
 record four_state $status
 
 echo "signoff: floorplan and scan on the final database"
-make place-check-final > build/checks/floorplan.log 2>&1
+make place-check-final > $logs/floorplan.log 2>&1
 status=$?
-tail -n 30 build/checks/floorplan.log
+tail -n 30 $logs/floorplan.log
 record floorplan $status
 
 echo "signoff: TopMetal2"
-$PYTHON_EXE scripts/check_topmetal2.py $results/6_final.gds > build/checks/topmetal2.log 2>&1
+$PYTHON_EXE scripts/check_topmetal2.py $results/6_final.gds > $logs/topmetal2.log 2>&1
 status=$?
-cat build/checks/topmetal2.log
+cat $logs/topmetal2.log
 record topmetal2 $status
 
 echo "signoff: waiting for the sign-off command"
 wait $signoff_pid
 status=$?
-tail -n 60 build/checks/signoff.log
-line=$(tail -n 1 build/checks/signoff.log | cut -d " " -f 1-2)
+tail -n 60 $logs/signoff.log
+line=$(tail -n 1 $logs/signoff.log | cut -d " " -f 1-2)
 [ "$status" -eq 0 ] && [ "$line" = "SIGNOFF PASS" ]
 record signoff $?
 
+# Read the parasitics that the command extracted at each corner
+declare -A corner_spef=([slow]=slow_1p08V_125C [typical]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
 for corner in slow typical fast; do
   echo "signoff: clock insertion and skew, $corner corner"
-  spef=$out/parasitics/$corner.spef
+  spef=$out/parasitics/${corner_spef[$corner]}.spef
   CORNER=$corner ODB=$results/6_final.odb SDC=constraints/acq_func.sdc SPEF=$spef \
-    openroad -exit -no_init scripts/clock_report.tcl > build/checks/clock_$corner.log 2>&1
+    openroad -exit -no_init scripts/clock_report.tcl > $logs/clock_$corner.log 2>&1
   status=$?
-  grep -v '^\[' build/checks/clock_$corner.log | tail -n 20
+  grep -v '^\[' $logs/clock_$corner.log | tail -n 20
   record clock_$corner $status
 done
 
