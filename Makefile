@@ -51,9 +51,13 @@ function:
 early:
 	signoff run signoff/acq.toml --early $(RESULTS)/3_3_place_gp.odb -j 6 --out build/signoff/early
 
-# Layout picture of the placed design
+# Layout pictures of the placed and the final design
 picture:
 	openroad -python -exit scripts/layout_png.py $(RESULTS)/3_place.odb runs/placed.png
+
+.PHONY: picture-final
+picture-final:
+	openroad -python -exit scripts/layout_png.py $(RESULTS)/6_final.odb runs/layout.png
 
 # Layout to GDS
 .PHONY: layout place-check-final views signoff

@@ -112,13 +112,16 @@ The registers on the sample and report ports hang on a short clock tree of
 their own from the ``clk`` pin, so that the insertion delay leaves room in
 their share.
 
-.. table:: Clock arrival after clock-tree synthesis, slow corner
+.. table:: Clock arrival on the routed layout (route-3), slow corner, extracted
 
    ========================  ===================================================
-   Registers                 Clock arrival
+   Pins                      Clock arrival
    ========================  ===================================================
-   sample and report ports   by 1.61 ns, within the specification's 1.9 ns limit
-   rest of the ``clk`` tree  mean about 3.1 ns
+   sample and report ports   by 1.30 ns, within the specification's 1.9 ns limit
+   rest of the ``clk`` tree  mean 2.41 ns, 0.62 ns to 3.04 ns
+   SRAM clock pins           1.31 ns to 1.57 ns, 0.68 ns to 0.80 ns ahead of
+                             their street's registers
+   ``tb_clk`` registers      0.54 ns to 0.57 ns
    ========================  ===================================================
 
 Supply and power grid

@@ -11,36 +11,44 @@ timing ECO takes it to 120 MHz.
 
 ![Layout: SRAM field with four streets in the north-east, logic in the west strip and south band](runs/layout.png)
 
-The picture shows the clock-tree database of run route-1 (commit 3c0fc99):
-the 16 SRAMs (dark blue) in their 2 x 8 field, the street logic (orange)
-between each facing pair, the detector (purple) and report queue (grey) in
-the west strip, and the front end in the south band (lanes green, DFT pink,
-energy red, window blue, code store cyan).
+The picture shows the final database of run route-3 (commit 67c7330): the 16
+SRAMs (dark blue) in their 2 x 8 field, the street logic (orange) in the
+128 um streets between each facing pair, the detector (purple) and report
+queue (grey) in the west strip, and the front end in the south band (lanes
+green, DFT pink, energy red, window blue, code store cyan). Fill cells are
+drawn grey.
 
 ## Status
 
-The figures below come from commit 3c0fc99 (runs cts-4 and route-1) unless a row names another.
+The design is routed to GDS with no global-route overflow and no router
+violation, and `make signoff` has run the whole sign-off on it. It is **not
+signed off**: timing and electrical items remain open in `signoff/pending`, and
+the DRC decks had no verdict yet. The figures below come from run route-3 and
+its sign-off run signoff-2 (commit 67c7330), at the slow corner in func mode
+with extracted parasitics, unless a row names another run. Route-2 (commit
+9133453, signoff-1) met setup with +0.30 ns and missed hold by 0.115 ns.
 
-The design has been through clock tree synthesis and global routing, and
-detailed routing has run, but it has no routed database, GDS or full sign-off
-run yet, so it is **not signed off**. Global routing ends with 16,930
-overflows over the bank field (see `runs/congestion.rst`).
-
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained throughput | at most 16 cycles a sample | 16 | bench workload, 3c0fc99 |
-| Clock after the tree, slow corner | 8.6806 ns met | +0.08 ns WNS, TNS 0.00 ns, hold +0.03 ns (estimated parasitics, flow margins 0.05 and 0.03 ns) | cts-4 |
-| Port registers' clock, slow corner | by 1.9 ns | 1.49 ns at the latest, on their own tree | cts-4 |
-| Bank clock lead, slow corner | about 0.8 ns | 1.85, 0.85, 0.77, 0.75 ns by street | cts-4 |
-| Starting utilization | 52% | 52.0% | place-3, a02b732 |
-| Outline | about 1.6:1, fixed at RTL freeze | 1954.07 x 3114.515 um (1.59:1), fixed | 3c0fc99 |
-| Standard cells | about 30,000 placed (estimate) | 40,672 at synthesis, 48,617 placed | place-3, a02b732 |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | place check, 3c0fc99 |
-| Global route overflow | none | 16,930 | route-1 |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff coverage, 3c0fc99 |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | signoff mutants, 3c0fc99 |
-| Crossings | every crossing listed | 5 of 5 items pass | signoff crossings on cts-4's database |
-| Routing, DRC, LVS, IR drop, 120 MHz | see the specification | not run yet | |
+| Sustained throughput | at most 16 cycles a sample | 16 | bench workload, signoff-2 |
+| Setup, func, slow | 8.6806 ns met | -1.355 ns WNS, -17.58 ns TNS (report outputs and scan inputs behind delay cells) | signoff-2 |
+| Setup, func, slow | 8.6806 ns met | +0.298 ns WNS, TNS 0 | signoff-1, route-2 |
+| Hold, func, every corner | met | -0.038 ns, 1 endpoint (SRAM data input) | signoff-2 |
+| Hold, shift, every corner | met | -0.982 ns, `smp_ready` only | signoff-2 |
+| Port registers' clock, slow | by 1.9 ns | 1.30 ns at the latest | clock report, route-3 |
+| Bank clock lead, slow | about 0.8 ns | 0.78, 0.68, 0.80, 0.78 ns by street | clock report, route-3 |
+| Starting utilization | 52% | 52.0% | place-3 |
+| Outline | about 1.6:1, fixed at RTL freeze | 1954.07 x 3114.515 um (1.59:1, 6.09 mm2) | route-3 |
+| Standard cells | about 30,000 placed (estimate) | 56,154 final, fill aside | route-3 |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | signoff-2 routing |
+| Global route overflow | none | 0 | route-3 |
+| Router violations, LVS | none | 0, LVS 10 of 10 items pass | signoff-2 |
+| DRC (KLayout decks) | none | no verdict yet | |
+| Static IR drop, slow | 3% per rail, base 2.85% | VDD 1.34 mV (0.12%), VSS 0.63 mV (0.06%), at 54.9 mW | signoff-2 |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff-2 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | signoff-2 |
+| Scan shift, four-state reset, floorplan, TopMetal2 | pass | pass on the final layout | make signoff, route-3 |
+| 120 MHz | by ECO | not started | |
 
 ## RTL freeze and outline
 
@@ -58,42 +66,51 @@ Closed:
   (`doc/`).
 * Bit-exact reference model and twelve generated cases (`model/`, `tests/cases/`).
 * RTL of every unit at full size (`rtl/`), frozen, and the self-checking
-  testbench (`tb/`) with eleven runs, which passes `signoff run --only
-  lock,design,bench,coverage,mutants`. CI runs coverage.
+  testbench (`tb/`) with eleven runs. CI runs the bench, coverage and mutants.
 * Constraints for both modes, the floorplan with placement regions, power
   grid, scan replacement and stitching, and placement with two-corner repair.
-* The clock tree: the register tree, a local tap of each street's branch for
-  its banks, and a tree of its own from the clock pin for the 109 port
-  registers, listed under `[[timing.offset]]` (`runs/clock_tree.rst`).
-* The crossings listed in the sign-off configuration.
+* Global routing without overflow: 128 um streets, a buffer at each street's
+  mouth and at the foot of the west strip on every net that would cross the
+  banks, and one clock tap for each zone (record "Congestion at global route").
+* The clock trees: a tap and a tree for each zone, the bank clock taps at the
+  street mouths, and a tree of their own from the clock pin for the port
+  registers and the report queue, listed under `[[timing.offset]]`.
+* The shift-mode bound on `rst_n` and `tb_rst_n` (8 ns, set_max_delay): met,
+  and the constrained check passes in both modes (signoff-2).
+* Antenna repair, detailed routing with no violation, fill, GDS and a full
+  `make signoff` run on it (record "First routed passes and sign-off").
 * The project's own checks: scan shift through all 8 chains and the
-  four-state reset simulation (both pass on the clock-tree netlist and fail on
-  a broken copy), the floorplan and scan check, clock insertion and skew by
-  group and corner, the TopMetal2 check (fails on a GDS with a TopMetal2
-  shape), and `make signoff` that runs them with the full sign-off.
+  four-state reset simulation on the final netlist, the floorplan and scan
+  check on the final database, clock insertion and skew by group and corner,
+  the TopMetal2 check, and the feed points. Each was seen to fail on a broken
+  input.
 
-Open:
+Open (each with its figure in `signoff/pending`):
 
-* Global routing ends with 16,930 overflows, most of them over the banks. The
-  causes are sequencer controls buffered as one tree across all four streets
-  and about 350 wires across the middle of each street (`runs/congestion.rst`).
-  Both fixes change the RTL or the street floorplan.
-* This pass skips antenna repair and the repair after global routing, and
-  caps detailed routing at eight passes. Detailed routing had not written its
-  database when the run was stopped, so there is no routed database, GDS,
-  full sign-off run, DRC, LVS or IR-drop figure yet, and `signoff/pending`
-  has no rows from a full run.
-* The shift-mode `rst_n` bound: the flow now leaves `test_mode` free, so that
-  it repairs the reset bypass, but this has not been timed since.
+* Route-3's flow repaired the shift-mode hold of the scan inputs and the
+  report outputs with far more delay than needed, which broke their func
+  setup. The current flow drops that repair again (run route-4, not yet
+  signed off), so the scan inputs' shift hold (-1.67 ns in signoff-1) comes
+  back and needs a scripted ECO on the routed database.
+* In shift mode the sample and report outputs are counted from the mean clock
+  arrival, since only the locked limits may set pin timing, while pin timing
+  in func mode puts their registers about 1 ns ahead of the mean. `smp_ready`
+  misses output hold by 0.98 ns there.
+* One SRAM data input misses hold by 0.038 ns, 7 pins exceed their
+  capacitance limit and 4 SRAM clock pins of street 1 their slew limit
+  (route-3). The current flow gives each street's east bank column its own
+  clock buffer.
+* One scan chain end misses the port skew limit by 0.047 ns.
+* The DRC decks had not finished their extra rules after two hours on
+  route-2.
 * Two mutants survive: lost resets on `u_detect.threshold_valid` and
   `g_street[0].u_street.access_valid`. The clock runs during every legal
   reset and flushes both, and no legal port-level test exposes them.
 * A saturated run at the seam between passes can be lost or reported off its
   middle (review finding F2).
-* Street 0's bank clock lead is 1.85 ns against the planned 0.8 ns.
-* The placed count, 48,617 cells, is 61% above the 30,000 estimate. The 4-lane
+* The placed count, 56,154 cells, is far above the 30,000 estimate. The 4-lane
   build is only 3.6% smaller and misses the throughput goal, so 8 lanes are
-  kept (`runs/sizing.rst`).
+  kept (record "Sizing at first synthesis").
 * The 120 MHz ECO has not started.
 
 ## Using the repository
@@ -106,12 +123,12 @@ NumPy.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command (CI runs it through `.ci/run`): model tests, case regeneration, bench, coverage and mutants, flow through global placement with the floorplan check, early sign-off |
-| `make signoff` | the full sign-off: the flow from a clean build to GDS, `signoff run signoff/acq.toml`, and the project's own checks (scan shift, four-state reset, floorplan and scan on the final database, clock insertion and skew at each corner, TopMetal2, feed points) |
+| `make signoff` | the full sign-off (`RECORD=1` renews `runs/signoff.csv`): the flow from a clean build to GDS, `signoff run signoff/acq.toml`, and the project's own checks (scan shift, four-state reset, floorplan and scan on the final database, clock insertion and skew at each corner, TopMetal2, feed points) |
 | `make layout` | synthesis to GDS in `build/flow` (stages: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`) |
 | `make views` | the hand-off views in `build/handoff`: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC |
 | `make place-check` | the flow through global placement and the floorplan and scan check |
 | `make scan-shift`, `make four-state` | the gate netlist checks on `NETLIST` (default: the final netlist) |
-| `make picture` | the layout picture in `runs/` |
+| `make picture`, `make picture-final` | the layout pictures in `runs/` of the placed and the final database |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 
 The design is flat, so its timing is the sign-off's own flat timing, and no
