@@ -56,35 +56,14 @@ set clk_outside [at_mean_arrival clk]
 set tb_clk_outside [at_mean_arrival tb_clk]
 set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-# The flow times the scan inputs against the clock pin instead, as shift mode does, so
-# that it repairs their hold for shift. Counted from the mean, the chain heads missed
-# hold in shift mode by up to 1.7 ns.
-if { [info exists ::env(SIGNOFF_MODE)] } {
-  set_input_delay {*}$clk_outside -max [expr {0.40 * $clk_period}] $clk_scan_inputs
-  set_input_delay {*}$clk_outside -min 0.0 $clk_scan_inputs
-} else {
-  set_input_delay -clock clk -max [expr {0.40 * $clk_period}] $clk_scan_inputs
-  set_input_delay -clock clk -min 0.0 $clk_scan_inputs
-}
+set_input_delay {*}$clk_outside -max [expr {0.40 * $clk_period}] $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0.0 $clk_scan_inputs
 set_output_delay {*}$clk_outside -max [expr {0.40 * $clk_period}] $clk_scan_outputs
 set_output_delay {*}$clk_outside -min 0.0 $clk_scan_outputs
-if { [info exists ::env(SIGNOFF_MODE)] } {
-  set_input_delay {*}$tb_clk_outside -max [expr {0.40 * $tb_clk_period}] [get_ports {scan_in[7]}]
-  set_input_delay {*}$tb_clk_outside -min 0.0 [get_ports {scan_in[7]}]
-} else {
-  set_input_delay -clock tb_clk -max [expr {0.40 * $tb_clk_period}] [get_ports {scan_in[7]}]
-  set_input_delay -clock tb_clk -min 0.0 [get_ports {scan_in[7]}]
-}
+set_input_delay {*}$tb_clk_outside -max [expr {0.40 * $tb_clk_period}] [get_ports {scan_in[7]}]
+set_input_delay {*}$tb_clk_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$tb_clk_outside -max [expr {0.40 * $tb_clk_period}] [get_ports {scan_out[7]}]
 set_output_delay {*}$tb_clk_outside -min 0.0 [get_ports {scan_out[7]}]
-
-# Report outputs in shift mode
-# Shift mode counts the report outputs from the mean clock arrival, while their
-# registers hang on the early port tap, so the flow adds their hold against the mean
-# too. Their func budget at the pin leaves room for the delay this adds.
-if { ![info exists ::env(SIGNOFF_MODE)] } {
-  set_output_delay {*}$clk_outside -min 0.0 -add_delay $report_outputs
-}
 
 # Resets
 # Bound rst_n instead of timing it to a clock, because it is asynchronous and its

@@ -139,8 +139,25 @@ foreach street [lsort [dict keys $pins_by_street]] {
   set tap_net [odb::dbNet_create $block "${name}_net"]
   $tap_net setSigType CLOCK
   [$buffer findITerm X] connect $tap_net
+
+  # Drive the east column from a second buffer between the columns
+  # One net along the whole street collected 32 antenna diodes in one run and broke
+  # the slew limit at the far SRAM clock pins.
+  set west_x [tcl::mathfunc::min {*}$xs]
+  set east_x [tcl::mathfunc::max {*}$xs]
+  set east_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] "${name}_east"]
+  $east_buffer setLocation [expr { $east_x - 10 * $dbu }] $y
+  $east_buffer setPlacementStatus PLACED
+  [$east_buffer findITerm A] connect $tap_net
+  set east_net [odb::dbNet_create $block "${name}_east_net"]
+  $east_net setSigType CLOCK
+  [$east_buffer findITerm X] connect $east_net
   foreach it $bank_pins {
-    $it connect $tap_net
+    if { [[[$it getInst] getBBox] xMin] == $east_x } {
+      $it connect $east_net
+    } else {
+      $it connect $tap_net
+    }
   }
   puts [format "cts_post: street %d registers %d mean %.3f ns, tap on %s at %.3f ns" \
     $street [llength $arrivals] $mean [$tap getName] $tap_arrival]
