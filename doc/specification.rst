@@ -654,8 +654,9 @@ runs up the west strip, and each tap drives a tree of its own inside its zone,
 so that no clock wire crosses a bank. The tree builder balances the registers
 alone, with a buffer every 300 um. A hook then takes, for each street, the
 lowest branch that leaves the lead, has room for one more load and lies within
-700 um of the street's mouth. It drives the street's 8 SRAM clock pins from
-one buffer at the mouth.
+700 um of the street's mouth. A buffer at the mouth drives the west column's
+4 SRAM clock pins and a second buffer between the columns, which drives the
+east column's 4.
 
 Port registers
 ~~~~~~~~~~~~~~
