@@ -81,11 +81,48 @@ which collected 32 antenna diodes in this run.
    shift   fast       +5.510 (0)       -0.777 (-23.77)  +5.571 (0)       -0.520 (-0.56)
    ======  =========  ===============  ===============  ===============  ===============
 
-Hold here includes output hold. The next pass drops the flow's shift-mode
-port hold again, and gives each street's east bank column its own clock
-buffer. The shift-mode hold of the scan inputs needs a delay that lies in a
-window (about 2.4 to 4.7 ns at the slow corner) that the flow's repair did not
-keep to, so it is left to a scripted ECO on the routed database.
+Hold here includes output hold.
 
-Not checked in these runs: the KLayout DRC decks had not finished when this
-record was written.
+Route-4 (commit 2b412df)
+------------------------
+
+Route-4 drops the flow's shift-mode port hold again and gives each street's
+east bank column its own clock buffer, and keeps the other fixes of route-3.
+Its sign-off (signoff-3) ran every check but DRC. Func mode now meets setup
+and hold at every corner. What fails is shift-mode hold at the ports, a slew
+and some capacitance limits at SRAM pins, and one scan chain end's port
+skew::
+
+   fail hold/shift/slow_1p08V_125C: -1.6491 ns (at least 0), scan_in[5] to u_detect/threshold_saturated$_DFF_PN0_/SCD; 7 of 15456 endpoints miss
+   fail output_hold/shift/slow_1p08V_125C: -0.96554 ns (at least 0), u_input/smp_ready$_DFF_PN0_/Q to smp_ready; 66 of 74 endpoints miss
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst g_street[2].u_street/g_bank[1].u_bank/u_sram/A_REN 0.7712 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 11 pins over; worst g_street[1].u_street/g_bank[1].u_bank/u_sram/A_DOUT[4] 76.73 fF (at most 64)
+   fail port_skew/func/slow_1p08V_125C/clk: 0.53266 ns (at most 0.5), u_sequencer/window_sample[5]$_DFFE_PN0P_/CLK at 1.755, mean 2.288
+
+.. table:: Worst slack of route-4 by mode and corner, ns (TNS in parentheses)
+
+   ======  =========  ============  ===============
+   Mode    Corner     Setup         Hold
+   ======  =========  ============  ===============
+   func    slow       +0.222 (0)    +0.107 (0)
+   func    typical    +1.900 (0)    +0.078 (0)
+   func    fast       +2.215 (0)    +0.039 (0)
+   shift   slow       +1.270 (0)    -1.649 (-37.93)
+   shift   typical    +4.036 (0)    -1.099 (-28.13)
+   shift   fast       +5.610 (0)    -0.826 (-22.64)
+   ======  =========  ============  ===============
+
+The clock report on route-4's extracted layout gives the SRAM clock pins a
+lead of 0.72 to 0.75 ns over their street's registers at the slow corner, and
+the port registers their clock by 1.30 ns.
+
+The scan inputs' shift-mode hold needs a delay that lies in a window of about
+2.4 to 4.7 ns at the slow corner, which the flow's repair did not keep to in
+route-3, so it is left to a scripted ECO on the routed database. The ports'
+shift-mode output hold cannot be met together with their func budgets while
+shift mode counts them from the mean arrival.
+
+Not checked: the KLayout DRC decks. On route-2 their extra rules had not
+finished after two hours, and route-4's run left DRC out to stay inside the
+session. The routing check, which runs the router's own rule checker on every
+wire, passed on all three routes.

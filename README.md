@@ -11,7 +11,7 @@ timing ECO takes it to 120 MHz.
 
 ![Layout: SRAM field with four streets in the north-east, logic in the west strip and south band](runs/layout.png)
 
-The picture shows the final database of run route-3 (commit 67c7330): the 16
+The picture shows the final database of run route-4 (commit 2b412df): the 16
 SRAMs (dark blue) in their 2 x 8 field, the street logic (orange) in the
 128 um streets between each facing pair, the detector (purple) and report
 queue (grey) in the west strip, and the front end in the south band (lanes
@@ -21,33 +21,37 @@ drawn grey.
 ## Status
 
 The design is routed to GDS with no global-route overflow and no router
-violation, and `make signoff` has run the whole sign-off on it. It is **not
-signed off**: timing and electrical items remain open in `signoff/pending`, and
-the DRC decks had no verdict yet. The figures below come from run route-3 and
-its sign-off run signoff-2 (commit 67c7330), at the slow corner in func mode
-with extracted parasitics, unless a row names another run. Route-2 (commit
-9133453, signoff-1) met setup with +0.30 ns and missed hold by 0.115 ns.
+violation, and func mode meets setup and hold at every corner. It is **not
+signed off**: shift-mode hold at the ports, some SRAM pin limits and one port
+skew remain open in `signoff/pending`, and the DRC decks have no verdict. The
+figures below come from run route-4 and its sign-off run signoff-3 (commit
+2b412df), which ran every check but DRC, with extracted parasitics, unless a
+row names another run. `make signoff` ran the whole sign-off on route-3
+(signoff-2), whose DRC had not finished. The record "First routed passes and
+sign-off" gives all three runs.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained throughput | at most 16 cycles a sample | 16 | bench workload, signoff-2 |
-| Setup, func, slow | 8.6806 ns met | -1.355 ns WNS, -17.58 ns TNS (report outputs and scan inputs behind delay cells) | signoff-2 |
-| Setup, func, slow | 8.6806 ns met | +0.298 ns WNS, TNS 0 | signoff-1, route-2 |
-| Hold, func, every corner | met | -0.038 ns, 1 endpoint (SRAM data input) | signoff-2 |
-| Hold, shift, every corner | met | -0.982 ns, `smp_ready` only | signoff-2 |
-| Port registers' clock, slow | by 1.9 ns | 1.30 ns at the latest | clock report, route-3 |
-| Bank clock lead, slow | about 0.8 ns | 0.78, 0.68, 0.80, 0.78 ns by street | clock report, route-3 |
+| Sustained throughput | at most 16 cycles a sample | 16 | bench workload, signoff-3 |
+| Setup, func | 8.6806 ns met at every corner | +0.222 ns at slow, TNS 0 | signoff-3 |
+| Hold, func | met at every corner | +0.107, +0.078, +0.039 ns at slow, typical, fast | signoff-3 |
+| Setup, shift | 40 ns met | +1.270 ns at slow | signoff-3 |
+| Hold, shift | met | -1.649 ns (7 scan inputs), output hold -0.966 ns (66 outputs) | signoff-3 |
+| Port registers' clock, slow | by 1.9 ns | 1.30 ns at the latest | clock report, route-4 |
+| Bank clock lead, slow | about 0.8 ns | 0.73, 0.74, 0.75, 0.72 ns by street | clock report, route-4 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 2 slew and 11 capacitance misses at SRAM pins, fanout met | signoff-3 |
 | Starting utilization | 52% | 52.0% | place-3 |
-| Outline | about 1.6:1, fixed at RTL freeze | 1954.07 x 3114.515 um (1.59:1, 6.09 mm2) | route-3 |
-| Standard cells | about 30,000 placed (estimate) | 56,154 final, fill aside | route-3 |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | signoff-2 routing |
-| Global route overflow | none | 0 | route-3 |
-| Router violations, LVS | none | 0, LVS 10 of 10 items pass | signoff-2 |
-| DRC (KLayout decks) | none | no verdict yet | |
-| Static IR drop, slow | 3% per rail, base 2.85% | VDD 1.34 mV (0.12%), VSS 0.63 mV (0.06%), at 54.9 mW | signoff-2 |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff-2 |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | signoff-2 |
-| Scan shift, four-state reset, floorplan, TopMetal2 | pass | pass on the final layout | make signoff, route-3 |
+| Outline | about 1.6:1, fixed at RTL freeze | 1954.07 x 3114.515 um (1.59:1, 6.09 mm2) | route-4 |
+| Standard cells | about 30,000 placed (estimate) | 55,434 final, fill aside | route-4 |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | signoff-3 routing |
+| Global route overflow | none | 0 | route-4 |
+| Router violations, antennas | none | 0, 0 | signoff-3 |
+| LVS | clean | 10 of 10 items pass | signoff-2, route-3 |
+| DRC (KLayout decks) | clean | no verdict | |
+| Static IR drop, slow | 3% per rail, base 2.85% | VDD 1.32 mV (0.12%), VSS 0.72 mV (0.07%), at 54.8 mW | signoff-3 |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff-3 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | signoff-3 |
+| Scan shift, four-state reset, floorplan, TopMetal2 | pass | pass on the final layout | route-4 |
 | 120 MHz | by ECO | not started | |
 
 ## RTL freeze and outline
@@ -76,9 +80,9 @@ Closed:
   street mouths, and a tree of their own from the clock pin for the port
   registers and the report queue, listed under `[[timing.offset]]`.
 * The shift-mode bound on `rst_n` and `tb_rst_n` (8 ns, set_max_delay): met,
-  and the constrained check passes in both modes (signoff-2).
-* Antenna repair, detailed routing with no violation, fill, GDS and a full
-  `make signoff` run on it (record "First routed passes and sign-off").
+  and the constrained check passes in both modes (signoff-3).
+* Antenna repair, detailed routing with no violation, fill, GDS, and
+  sign-off runs on three routes (record "First routed passes and sign-off").
 * The project's own checks: scan shift through all 8 chains and the
   four-state reset simulation on the final netlist, the floorplan and scan
   check on the final database, clock insertion and skew by group and corner,
@@ -87,28 +91,27 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-* Route-3's flow repaired the shift-mode hold of the scan inputs and the
-  report outputs with far more delay than needed, which broke their func
-  setup. The current flow drops that repair again (run route-4, not yet
-  signed off), so the scan inputs' shift hold (-1.67 ns in signoff-1) comes
-  back and needs a scripted ECO on the routed database.
+* In shift mode the scan inputs are timed against the clock pin and the chain
+  heads are clocked about 2.3 ns later, so 7 chain heads miss hold by up to
+  1.65 ns. The flow's own repair of this put 5 ns of delay cells on them in
+  route-3 and broke their func setup, so the delay is left to a scripted ECO
+  on the routed database, which has not been written.
 * In shift mode the sample and report outputs are counted from the mean clock
   arrival, since only the locked limits may set pin timing, while pin timing
-  in func mode puts their registers about 1 ns ahead of the mean. `smp_ready`
-  misses output hold by 0.98 ns there.
-* One SRAM data input misses hold by 0.038 ns, 7 pins exceed their
-  capacitance limit and 4 SRAM clock pins of street 1 their slew limit
-  (route-3). The current flow gives each street's east bank column its own
-  clock buffer.
-* One scan chain end misses the port skew limit by 0.047 ns.
-* The DRC decks had not finished their extra rules after two hours on
-  route-2.
+  in func mode puts their registers about 1 ns ahead of the mean. 66 outputs
+  miss output hold by up to 0.97 ns there.
+* Two SRAM control inputs of street 2 exceed the slew limit (0.771 ns against
+  0.595 ns) and 11 SRAM data outputs the capacitance limit (76.7 fF against
+  64 fF at worst).
+* One scan chain end misses the port skew limit by 0.033 ns.
+* DRC: the KLayout decks' extra rules had not finished after two hours on
+  route-2, and route-4's run left DRC out.
 * Two mutants survive: lost resets on `u_detect.threshold_valid` and
   `g_street[0].u_street.access_valid`. The clock runs during every legal
   reset and flushes both, and no legal port-level test exposes them.
 * A saturated run at the seam between passes can be lost or reported off its
   middle (review finding F2).
-* The placed count, 56,154 cells, is far above the 30,000 estimate. The 4-lane
+* The final count, 55,434 cells, is far above the 30,000 estimate. The 4-lane
   build is only 3.6% smaller and misses the throughput goal, so 8 lanes are
   kept (record "Sizing at first synthesis").
 * The 120 MHz ECO has not started.
