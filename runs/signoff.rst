@@ -122,7 +122,9 @@ route-3, so it is left to a scripted ECO on the routed database. The ports'
 shift-mode output hold cannot be met together with their func budgets while
 shift mode counts them from the mean arrival.
 
-Not checked: the KLayout DRC decks. On route-2 their extra rules had not
-finished after two hours, and route-4's run left DRC out to stay inside the
-session. The routing check, which runs the router's own rule checker on every
+Not checked: the KLayout DRC decks on route-4, which its run left out to
+stay inside the session. On route-3 (signoff-2) the kit's main decks for the
+front end, the back end and the wells wrote no marker, nor did four of the six
+tiles of the extra rules; the other two tiles had run for over 100 minutes
+without a result when this record was written, so the check has no verdict. The routing check, which runs the router's own rule checker on every
 wire, passed on all three routes.

@@ -47,7 +47,7 @@ sign-off" gives all three runs.
 | Global route overflow | none | 0 | route-4 |
 | Router violations, antennas | none | 0, 0 | signoff-3 |
 | LVS | clean | 10 of 10 items pass | signoff-2, route-3 |
-| DRC (KLayout decks) | clean | no verdict | |
+| DRC (KLayout decks) | clean | no verdict; on route-3 the main decks and 4 of 6 extra-rule tiles wrote no marker, 2 tiles unfinished | signoff-2 |
 | Static IR drop, slow | 3% per rail, base 2.85% | VDD 1.32 mV (0.12%), VSS 0.72 mV (0.07%), at 54.8 mW | signoff-3 |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff-3 |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | signoff-3 |
@@ -104,8 +104,9 @@ Open (each with its figure in `signoff/pending`):
   0.595 ns) and 11 SRAM data outputs the capacitance limit (76.7 fF against
   64 fF at worst).
 * One scan chain end misses the port skew limit by 0.033 ns.
-* DRC: the KLayout decks' extra rules had not finished after two hours on
-  route-2, and route-4's run left DRC out.
+* DRC has no verdict. On route-3 the kit's main decks and four of the six
+  extra-rule tiles wrote no marker, and two tiles ran for over 100 minutes
+  without a result. Route-4's run left DRC out.
 * Two mutants survive: lost resets on `u_detect.threshold_valid` and
   `g_street[0].u_street.access_valid`. The clock runs during every legal
   reset and flushes both, and no legal port-level test exposes them.
