@@ -31,7 +31,7 @@ detailed placement.
    grt-7       8      9133453   global route  --      --      --     0         --       --
    route-2     8      9133453   signoff-1     +0.30   0.00    -0.12  0         0        see text
    route-3     8      67c7330   signoff-2     -1.35   -17.58  -0.04  0         0        see text
-   route-4     8      2b412df   signoff-3     +0.22   0.00    +0.04  0         0        see text
+   route-4     8      2b412df   signoff-3     +0.22   0.00    +0.04  0         0        994,576
    ==========  =====  ========  ============  ======  ======  =====  ========  =======  =============
 
 The global route overflows of grt-1 to grt-4 are after two congestion
@@ -45,6 +45,8 @@ The route-2 and route-3 rows give the sign-off's own figures at the slow
 corner in func mode, with extracted parasitics, and the router's violation
 count, and hold is the worst of func mode's three corners. Route-2 has
 54,747 cells, route-3 56,154 and route-4 55,434, fill and macros aside.
+``signoff run --record`` wrote the figures of signoff-3 to signoff.csv in this
+folder, against which later runs are compared.
 The record "First routed passes and sign-off" gives both sign-off runs.
 cts-1 is the first tree before the port tap, timed on the path to
 ``smp_ready`` alone.

@@ -46,7 +46,7 @@ sign-off" gives all three runs.
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | signoff-3 routing |
 | Global route overflow | none | 0 | route-4 |
 | Router violations, antennas | none | 0, 0 | signoff-3 |
-| LVS | clean | 10 of 10 items pass | signoff-2, route-3 |
+| LVS | clean | 10 of 10 items pass | signoff-3 |
 | DRC (KLayout decks) | clean | no verdict; on route-3 the main decks and 4 of 6 extra-rule tiles wrote no marker, 2 tiles unfinished | signoff-2 |
 | Static IR drop, slow | 3% per rail, base 2.85% | VDD 1.32 mV (0.12%), VSS 0.72 mV (0.07%), at 54.8 mW | signoff-3 |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff-3 |
