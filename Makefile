@@ -57,18 +57,45 @@ picture:
 
 .PHONY: picture-final
 picture-final:
-	openroad -python -exit scripts/layout_png.py $(RESULTS)/6_final.odb runs/layout.png
+	openroad -python -exit scripts/layout_png.py $(FINAL)/6_final.odb runs/layout.png
 
 # Layout to GDS
 .PHONY: layout place-check-final views signoff
 
 layout:
 	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
+
+# Hold and pin ECO on the routed database
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+FINAL = $(WORK_HOME)/results/ihp-sg13g2/acq/$(ECO_VARIANT)
+ECO_OBJECTS = $(WORK_HOME)/objects/ihp-sg13g2/acq/$(ECO_VARIANT)
+ORFS_ECO = env ECO_SOURCE=$(RESULTS)/6_final.odb ECO_SPEF=$(ECO_OBJECTS)/eco.spef \
+	ECO_BUDGET=$(ECO_OBJECTS)/eco_budget.tcl FUNC_SDC=$(CURDIR)/constraints/acq_func.sdc \
+	SHIFT_SDC=$(CURDIR)/constraints/acq_shift.sdc \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) \
+	LANES=$(LANES) NUM_CORES=$(NUM_CORES)
+
+.PHONY: eco
+eco: $(FINAL)/6_final.gds
+
+$(ECO_OBJECTS)/eco_budget.tcl: $(RESULTS)/6_final.odb flow/eco_budget.tcl constraints/acq_func.sdc
+	mkdir -p $(FINAL) $(ECO_OBJECTS)
+	$(ORFS_ECO) run RUN_SCRIPT=flow/eco_budget.tcl RUN_LOG_NAME_STEM=6_0_eco_budget
+
+$(FINAL)/6_1_fill.odb: $(ECO_OBJECTS)/eco_budget.tcl flow/eco.tcl constraints/acq_shift.sdc
+	cp $(RESULTS)/6_final.sdc $(FINAL)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(FINAL)/6_final.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(FINAL)/6_final.gds: $(FINAL)/6_1_fill.odb
+	$(ORFS_ECO) do-6_report do-gds
 
 # Floorplan and scan check on the final database
 place-check-final:
 	env $$($(ORFS) $(addprefix print-,$(CHECKED_SETTINGS)) | sed -n 's/^\([A-Z_]*\): /\1=/p') \
-		RESULTS_DIR=$(RESULTS) CHECK_ODB=$(RESULTS)/6_final.odb \
+		RESULTS_DIR=$(RESULTS) CHECK_ODB=$(FINAL)/6_final.odb \
 		openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 # Hand-off views
@@ -77,12 +104,12 @@ HANDOFF = build/handoff
 views:
 	mkdir -p $(HANDOFF)
 	for corner in slow typical fast; do \
-		CORNER=$$corner RESULTS=$(RESULTS) OUT=$(HANDOFF) openroad -exit -no_init scripts/views.tcl || exit 1; \
+		CORNER=$$corner RESULTS=$(FINAL) OUT=$(HANDOFF) openroad -exit -no_init scripts/views.tcl || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/acq.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/acq.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/acq.spef
-	cp $(RESULTS)/6_final.sdc $(HANDOFF)/acq.sdc
+	cp $(FINAL)/6_final.gds $(HANDOFF)/acq.gds
+	cp $(FINAL)/6_final.v $(HANDOFF)/acq.v
+	cp $(FINAL)/6_final.spef $(HANDOFF)/acq.spef
+	cp $(FINAL)/6_final.sdc $(HANDOFF)/acq.sdc
 	cp constraints/acq_func.sdc constraints/acq_shift.sdc $(HANDOFF)/
 
 # Full sign-off from a clean build
@@ -90,7 +117,7 @@ signoff:
 	bash scripts/signoff.sh
 
 # Gate netlist checks
-NETLIST ?= $(RESULTS)/6_final.v
+NETLIST ?= $(FINAL)/6_final.v
 
 .PHONY: scan-shift four-state
 

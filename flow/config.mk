@@ -92,7 +92,7 @@ export ACQ_SDC = $(SDC_FILE)
 # Routing
 export OR_SEED = 1
 # Global routing must end without overflow, so it is not allowed here. The street
-# mouth buffers, the per-street scan order and the zone clock taps keep every wire
+# mouth buffers and the zone clock taps keep every wire
 # off the banks.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 # Repair antennas after global routing, and again after detailed routing.

@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-results=build/flow/results/ihp-sg13g2/acq/base
+results=build/flow/results/ihp-sg13g2/acq/base_eco
 # Set SIGNOFF_OUT and SIGNOFF_LOGS to keep a second run apart from the first.
 out=${SIGNOFF_OUT:-build/signoff/full}
 logs=${SIGNOFF_LOGS:-build/checks}

@@ -1,0 +1,368 @@
+# Hold and pin ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set block [ord::get_db_block]
+set corners $::env(CORNERS)
+
+# Read the shift constraints
+# Shift mode times the scan inputs against the clock pin, and the functional outputs
+# against the mean clock arrival. Both miss hold there, while func mode meets it.
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+source $::env(ECO_BUDGET)
+
+# Free the rows and start incremental routing
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Worst slack of the paths that the arguments select at one corner
+proc worst_slack { side corner args } {
+  set worst ""
+  foreach end [find_timing_paths {*}$args -path_delay $side -scenes $corner -group_path_count 1000 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc worst_hold { args } {
+  set worst ""
+  foreach corner $::corners {
+    set slack [worst_slack min $corner {*}$args]
+    if { $slack ne "" && ($worst eq "" || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc pin_location { pin } {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set micron [$::block getDbUnitsPerMicron]
+  return [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]]
+}
+
+# Insert one cell ahead of the given load pins
+# The resizer may prefix a module path and append a number to the name, so the new
+# instance is kept by its database id.
+set added {}
+proc insert_ahead { cell net pins location name } {
+  set inst [insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location $location \
+    -buffer_name $name -net_name ${name}_net]
+  set db_inst [sta::sta_to_db_inst $inst]
+  dict set ::added [$db_inst getId] $db_inst
+  return [get_full_name $inst]
+}
+
+proc delay_pin { cell pin name } {
+  insert_ahead $cell [get_nets -of_objects $pin] $pin [pin_location $pin] $name
+}
+
+# Delay the scan inputs
+# Each chain head is clocked about 2.3 ns after the clock pin at the slow corner, and
+# shift mode gives the scan input no delay at the pin. Delay cells in front of the
+# head close the gap. The target leaves 0.15 ns, because the slow corner's sign-off
+# extraction reads about 11% more wire than this one.
+set hold_target 0.15
+set delay_cell sg13g2_dlygate4sd3_1
+foreach port [get_ports scan_in*] {
+  set name [get_full_name $port]
+  set slack [worst_hold -from $port]
+  set count 0
+  while { $slack ne "" && $slack < $hold_target } {
+    if { $count == 12 } {
+      error "eco: $name still misses hold by $slack ns after $count delay cells"
+    }
+    set end [lindex [find_timing_paths -from $port -path_delay min -scenes [lindex $corners 0]] 0]
+    set load [get_property $end endpoint]
+    incr count
+    delay_pin $delay_cell $load eco_hold_[regsub -all {\W} $name _]_$count
+    set slack [worst_hold -from $port]
+  }
+  puts "eco: $name hold slack [format %.3f $slack] ns after $count delay cells"
+}
+
+# Delay the functional outputs
+# Shift mode counts their hold from the mean clock arrival, while their registers run
+# about 1 ns ahead of it for the func mode's pin timing. Delay cells ahead of each
+# output buffer close the gap, as long as the func mode's setup slack at the pin keeps
+# 0.2 ns at every corner. An output that would need more is left alone, and the
+# first output's cells tell how much each one gives and takes.
+set setup_keep 0.2
+set output_cell sg13g2_dlygate4sd1_1
+set hold_step {}
+set setup_step {}
+foreach port [get_ports -filter "direction == output"] {
+  set name [get_full_name $port]
+  if { [string match scan_out* $name] || ![info exists ::func_setup_slack] || ![dict exists $::func_setup_slack $name] } {
+    continue
+  }
+  set hold_start {}
+  set setup_start {}
+  foreach corner $corners {
+    dict set hold_start $corner [worst_slack min $corner -to $port]
+    dict set setup_start $corner [worst_slack max $corner -to $port]
+  }
+  set slack [worst_hold -to $port]
+  if { $slack eq "" || $slack >= $hold_target } {
+    continue
+  }
+
+  # Skip an output that the budget can't serve
+  if { [dict size $hold_step] } {
+    set needed 0
+    foreach corner $corners {
+      set cells [expr { int(ceil(($hold_target - [dict get $hold_start $corner]) / [dict get $hold_step $corner])) }]
+      set needed [expr { max($needed, $cells) }]
+    }
+    set fits 1
+    foreach corner $corners {
+      if { [dict get $::func_setup_slack $name $corner] - $needed * [dict get $setup_step $corner] < $setup_keep } {
+        set fits 0
+      }
+    }
+    if { !$fits } {
+      puts "eco: $name left as it was, with hold slack [format %.3f $slack] ns, since $needed delay cells would leave less than $setup_keep ns of func setup slack"
+      continue
+    }
+  }
+
+  # Find the output buffer's input
+  set driver [lindex [get_pins -of_objects [get_nets $name] -filter "direction == output"] 0]
+  set output_buffer [get_cells -of_objects $driver]
+  if { ![string match sg13g2_buf_* [get_property $output_buffer ref_name]] } {
+    error "eco: $name is driven by [get_full_name $output_buffer], not by an output buffer"
+  }
+  set buffer_input [lindex [get_pins -of_objects $output_buffer -filter "direction == input"] 0]
+
+  # Add cells while the func setup slack allows one more
+  set count 0
+  while { $slack < $hold_target } {
+    set fits 1
+    foreach corner $corners {
+      set used [expr { [dict get $setup_start $corner] - [worst_slack max $corner -to $port] }]
+      set step [expr { $count ? $used / $count : 0.0 }]
+      if { [dict get $::func_setup_slack $name $corner] - $used - $step < $setup_keep } {
+        set fits 0
+      }
+    }
+    if { !$fits } {
+      break
+    }
+    incr count
+    delay_pin $output_cell $buffer_input eco_hold_[regsub -all {\W} $name _]_$count
+    set slack [worst_hold -to $port]
+  }
+  puts "eco: $name hold slack [format %.3f $slack] ns after $count delay cells"
+
+  # Keep what one cell gives and takes
+  if { ![dict size $hold_step] && $count } {
+    foreach corner $corners {
+      dict set hold_step $corner [expr { ([worst_slack min $corner -to $port] - [dict get $hold_start $corner]) / $count }]
+      dict set setup_step $corner [expr { ([dict get $setup_start $corner] - [worst_slack max $corner -to $port]) / $count }]
+      puts "eco: one $output_cell gives [format %.3f [dict get $hold_step $corner]] ns of hold and takes [format %.3f [dict get $setup_step $corner]] ns of setup at the $corner corner"
+    }
+  }
+}
+
+# Buffer the bank pins
+# The bank outputs may carry 64 fF and the inputs a slew of 0.595 ns at the slow
+# corner. Buffer every output net over 48 fF beside its pin, and drive every input
+# with a slew over 0.45 ns from a buffer beside its driver, both three quarters of the
+# limit since the sign-off extraction reads more wire than this one.
+set output_limit 48e-15
+set slew_limit 0.45
+set banks [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"]
+set buffered 0
+foreach bank $banks {
+  foreach pin [get_pins -of_objects $bank -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      continue
+    }
+    set load 0
+    foreach corner $corners {
+      set load [expr { max($load, [$net capacitance $corner max]) }]
+    }
+    if { $load <= $output_limit } {
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set name [insert_ahead sg13g2_buf_4 $net $loads [pin_location $pin] eco_bank_out_[incr buffered]]
+    puts "eco: [get_full_name $pin] loaded with [format %.1f [expr { $load * 1e15 }]] fF, buffered by $name"
+  }
+}
+set driven {}
+foreach bank $banks {
+  foreach pin [get_pins -of_objects $bank -filter "direction == input"] {
+    if { [string match *_CLK [get_full_name $pin]] || [get_property $pin slew_max] <= $slew_limit } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if { [lsearch -exact $driven [get_full_name $net]] >= 0 } {
+      continue
+    }
+    lappend driven [get_full_name $net]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if { [get_property [get_cells -of_objects $load] ref_name] eq "RM_IHPSG13_2P_512x32_c2_bm_bist" } {
+        lappend loads $load
+      }
+    }
+    set slew [get_property $pin slew_max]
+    set name [insert_ahead sg13g2_buf_4 $net $loads [pin_location $driver] eco_bank_in_[incr buffered]]
+    puts "eco: [get_full_name $pin] slew [format %.3f $slew] ns, driven by $name"
+  }
+}
+
+# Delay the early chain ends
+# A register on a scan port must be clocked within 0.5 ns of the mean at the slow
+# corner. Chains 0 to 6 run on clk, and a chain that starts or ends on a register of
+# an early branch misses that by a little, so one clock buffer goes ahead of it. The
+# port registers on their own tree are left alone, since they run early on purpose.
+proc latest_arrival { pin } {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while { [$paths has_next] } {
+    set time [[$paths next] arrival]
+    if { $latest eq "" || $time > $latest } {
+      set latest $time
+    }
+  }
+  $paths finish
+  return [expr { $latest * 1e9 }]
+}
+
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock_pins -clock clk] {
+  if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+    continue
+  }
+  set sum [expr { $sum + [latest_arrival $pin] }]
+  incr count
+}
+set mean [expr { $sum / $count }]
+puts "eco: mean clk arrival [format %.3f $mean] ns over $count registers"
+
+set skew_target 0.4
+set port_tree {u_input/* u_report/*}
+set chain_registers {}
+foreach index {0 1 2 3 4 5 6} {
+  foreach end [find_timing_paths -to [get_ports scan_out\[$index\]] -path_delay max] {
+    lappend chain_registers [get_cells -of_objects [get_property $end startpoint]]
+  }
+  foreach end [find_timing_paths -from [get_ports scan_in\[$index\]] -path_delay max] {
+    lappend chain_registers [get_cells -of_objects [get_property $end endpoint]]
+  }
+}
+foreach register $chain_registers {
+  set name [get_full_name $register]
+  set on_port_tree 0
+  foreach pattern $port_tree {
+    if { [string match $pattern $name] } {
+      set on_port_tree 1
+    }
+  }
+  if { $on_port_tree } {
+    continue
+  }
+  set clock_pin [get_pins $name/CLK]
+  set count 0
+  while { $mean - [latest_arrival $clock_pin] > $skew_target } {
+    if { $count == 3 } {
+      error "eco: $name still clocked early after $count buffers"
+    }
+    incr count
+    delay_pin sg13g2_buf_2 $clock_pin eco_skew_[regsub -all {\W} $name _]_$count
+  }
+  if { $count } {
+    puts "eco: $name clocked at [format %.3f [latest_arrival $clock_pin]] ns after $count clock buffers"
+  }
+}
+
+# Legalize the new cells alone
+puts "eco: [dict size $added] cells added"
+set placement_padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -global -left $placement_padding -right $placement_padding
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getId]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Drop the wires of every net that the new cells touch
+set touched {}
+dict for {id inst} $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] || [lsearch -exact $touched [$net getName]] >= 0 } {
+      continue
+    }
+    lappend touched [$net getName]
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "eco: [llength $touched] nets to route again"
+
+# Route the touched nets
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append route_args " -verbose 1"
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt] $route_args]
+detailed_route {*}$route_args
+
+# Repair antennas
+set rounds 0
+while { [check_antennas] && $rounds < 3 } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+if { [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] } {
+  puts "eco: antenna violations remain after $rounds rounds"
+}
+if { ![design_is_routed] } {
+  error "eco: the design has unrouted nets"
+}
+
+# Fill and write
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "eco: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
