@@ -75,23 +75,37 @@ proc delay_pin { cell pin name } {
 # Delay the scan inputs
 # Each chain head is clocked about 2.3 ns after the clock pin at the slow corner, and
 # shift mode gives the scan input no delay at the pin. Delay cells in front of the
-# head close the gap. The target leaves 0.15 ns, because the slow corner's sign-off
-# extraction reads about 11% more wire than this one.
+# head close the gap, large ones first and small ones for the last 0.3 ns. The target
+# leaves 0.15 ns, because the slow corner's sign-off extraction reads about 11% more
+# wire than this one. The func setup slack from the scan input must keep 0.5 ns.
 set hold_target 0.15
-set delay_cell sg13g2_dlygate4sd3_1
+set setup_keep 0.5
 foreach port [get_ports scan_in*] {
   set name [get_full_name $port]
+  set setup_start {}
+  foreach corner $corners {
+    dict set setup_start $corner [worst_slack max $corner -from $port]
+  }
   set slack [worst_hold -from $port]
   set count 0
   while { $slack ne "" && $slack < $hold_target } {
-    if { $count == 12 } {
+    if { $count == 16 } {
       error "eco: $name still misses hold by $slack ns after $count delay cells"
     }
+    set cell [expr { $slack < $hold_target - 0.3 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1" }]
     set end [lindex [find_timing_paths -from $port -path_delay min -scenes [lindex $corners 0]] 0]
-    set load [get_property $end endpoint]
     incr count
-    delay_pin $delay_cell $load eco_hold_[regsub -all {\W} $name _]_$count
+    delay_pin $cell [get_property $end endpoint] eco_hold_[regsub -all {\W} $name _]_$count
     set slack [worst_hold -from $port]
+  }
+
+  # Check the func setup slack that is left
+  foreach corner $corners {
+    set used [expr { [dict get $setup_start $corner] - [worst_slack max $corner -from $port] }]
+    set left [expr { [dict get $::func_setup_slack $name $corner] - $used }]
+    if { $left < $setup_keep } {
+      error "eco: $name keeps [format %.3f $left] ns of func setup slack at the $corner corner"
+    }
   }
   puts "eco: $name hold slack [format %.3f $slack] ns after $count delay cells"
 }
@@ -297,6 +311,25 @@ foreach register $chain_registers {
     puts "eco: $name clocked at [format %.3f [latest_arrival $clock_pin]] ns after $count clock buffers"
   }
 }
+
+# Repair the remaining loads
+# The flow repaired capacitance and slew on estimated wires, and a few flop outputs
+# came out just over their 300 fF limit once extracted. Repair again on these wires to
+# 85% of each limit. Keep each resized cell's footprint, and route its nets again.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getId] [[$inst getMaster] getName]
+}
+repair_design -cap_margin 15 -slew_margin 15 -match_cell_footprint
+set repaired 0
+foreach inst [$block getInsts] {
+  set id [$inst getId]
+  if { ![dict exists $masters $id] || [dict get $masters $id] ne [[$inst getMaster] getName] } {
+    dict set added $id $inst
+    incr repaired
+  }
+}
+puts "eco: repair_design added or resized $repaired cells"
 
 # Legalize the new cells alone
 puts "eco: [dict size $added] cells added"

@@ -20,15 +20,16 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-# Write the setup slack of each output at each corner
-puts "eco: writing func output setup slack to $::env(ECO_BUDGET)"
+# Write the setup slack of each port at each corner
+puts "eco: writing func port setup slack to $::env(ECO_BUDGET)"
 set budget [open $::env(ECO_BUDGET) w]
-puts $budget "# Func setup slack of each output in ns, written by flow/eco_budget.tcl"
+puts $budget "# Func setup slack of each port in ns, written by flow/eco_budget.tcl"
 set count 0
-foreach port [get_ports -filter "direction == output"] {
+foreach port [get_ports -filter "direction == input || direction == output"] {
   set name [get_full_name $port]
+  set side [expr { [get_property $port direction] eq "input" ? "-from" : "-to" }]
   foreach corner $::env(CORNERS) {
-    set ends [find_timing_paths -to $port -path_delay max -scenes $corner]
+    set ends [find_timing_paths $side $port -path_delay max -scenes $corner]
     if { [llength $ends] == 0 } {
       continue
     }
@@ -37,4 +38,4 @@ foreach port [get_ports -filter "direction == output"] {
   }
 }
 close $budget
-puts "eco: $count output slacks written"
+puts "eco: $count port slacks written"
