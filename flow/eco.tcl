@@ -312,24 +312,56 @@ foreach register $chain_registers {
   }
 }
 
-# Repair the remaining loads
-# The flow repaired capacitance and slew on estimated wires, and a few flop outputs
-# came out just over their 300 fF limit once extracted. Repair again on these wires to
-# 85% of each limit. Keep each resized cell's footprint, and route its nets again.
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getId] [[$inst getMaster] getName]
-}
-repair_design -cap_margin 15 -slew_margin 15 -match_cell_footprint
-set repaired 0
-foreach inst [$block getInsts] {
-  set id [$inst getId]
-  if { ![dict exists $masters $id] || [dict get $masters $id] ne [[$inst getMaster] getName] } {
-    dict set added $id $inst
-    incr repaired
+# Buffer the heaviest flop and gate outputs
+# The flow repaired capacitance on estimated wires, and a few outputs came out just
+# over their limit once extracted. Buffer every one over 85% of its limit beside its
+# driver. The limits come from the slow Liberty, since the tools give no command that
+# reads them.
+proc read_capacitance_limits { files } {
+  set limits {}
+  foreach file $files {
+    set stream [open $file]
+    set default 0.0
+    set cell ""
+    set pin ""
+    while { [gets $stream line] >= 0 } {
+      if { [regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] } {
+        set default $value
+      } elseif { [regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell] } {
+        set pin ""
+      } elseif { [regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin] } {
+        dict set limits $cell/$pin $default
+      } elseif { $pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] } {
+        dict set limits $cell/$pin $value
+      }
+    }
+    close $stream
   }
+  return $limits
 }
-puts "eco: repair_design added or resized $repaired cells"
+
+set capacitance_limits [read_capacitance_limits $::env(SLOW_LIB_FILES)]
+set heavy 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*"] -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net eq "" || [sta::is_clock $pin] } {
+    continue
+  }
+  set key [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
+  if { ![dict exists $capacitance_limits $key] } {
+    continue
+  }
+  set limit [expr { [dict get $capacitance_limits $key] * 1e-12 }]
+  set load [$net capacitance slow max]
+  if { $load <= 0.85 * $limit } {
+    continue
+  }
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set before [worst_slack max [lindex $corners 0] -through $pin]
+  set name [insert_ahead sg13g2_buf_4 $net $loads [pin_location $pin] eco_load_[incr heavy]]
+  set after [worst_slack max [lindex $corners 0] -through [get_pins $name/X]]
+  puts "eco: [get_full_name $pin] loaded with [format %.1f [expr { $load * 1e15 }]] fF of [format %.0f [expr { $limit * 1e15 }]], buffered by $name, shift setup slack [format %.3f $before] to [format %.3f $after] ns"
+}
 
 # Legalize the new cells alone
 puts "eco: [dict size $added] cells added"
