@@ -112,16 +112,24 @@ The registers on the sample and report ports hang on a short clock tree of
 their own from the ``clk`` pin, so that the insertion delay leaves room in
 their share.
 
-.. table:: Clock arrival on the routed layout (route-3), slow corner, extracted
+In shift mode the report outputs pass through delay cells, so that they
+change no earlier than the mean clock arrival at the block's registers, as the
+shift-mode budget asks. ``smp_ready`` has no such cells, because its func
+budget leaves no room for them, and it can change up to 0.97 ns before that
+arrival at the slow corner while the chains shift. The scan inputs likewise
+pass through delay cells ahead of each chain's first register, so that a scan
+input held until the clock edge at the pin meets hold.
+
+.. table:: Clock arrival on the final layout (ECO-3), slow corner, extracted
 
    ========================  ===================================================
    Pins                      Clock arrival
    ========================  ===================================================
    sample and report ports   by 1.30 ns, within the specification's 1.9 ns limit
-   rest of the ``clk`` tree  mean 2.41 ns, 0.62 ns to 3.04 ns
-   SRAM clock pins           1.31 ns to 1.57 ns, 0.68 ns to 0.80 ns ahead of
-                             their street's registers
-   ``tb_clk`` registers      0.54 ns to 0.57 ns
+   rest of the ``clk`` tree  mean 2.40 ns, 0.62 ns to 3.03 ns
+   SRAM clock pins           1.28 ns to 1.58 ns, 0.72 ns to 0.75 ns ahead of
+                             their street's registers on average
+   ``tb_clk`` registers      0.59 ns to 0.61 ns
    ========================  ===================================================
 
 Supply and power grid

@@ -32,6 +32,9 @@ detailed placement.
    route-2     8      9133453   signoff-1     +0.30   0.00    -0.12  0         0        see text
    route-3     8      67c7330   signoff-2     -1.35   -17.58  -0.04  0         0        see text
    route-4     8      2b412df   signoff-3     +0.22   0.00    +0.04  0         0        994,576
+   eco-1       8      7dcc4ec   signoff-4     +0.06   0.00    +0.04  0         0        see text
+   eco-2       8      7ebc499   signoff-5     +0.06   0.00    +0.04  0         0        see text
+   eco-3       8      0963208   signoff-6     +0.22   0.00    +0.04  0         0        1,001,598
    ==========  =====  ========  ============  ======  ======  =====  ========  =======  =============
 
 The global route overflows of grt-1 to grt-4 are after two congestion
@@ -44,10 +47,15 @@ routed database when it was stopped, so it has no timing, DRC or LVS figures.
 The route-2 and route-3 rows give the sign-off's own figures at the slow
 corner in func mode, with extracted parasitics, and the router's violation
 count, and hold is the worst of func mode's three corners. Route-2 has
-54,747 cells, route-3 56,154 and route-4 55,434, fill and macros aside.
+54,747 cells, route-3 56,154, route-4 55,434 and eco-3 55,918, fill and
+macros aside.
 ``signoff run --record`` wrote the figures of signoff-3 to signoff.csv in this
 folder, against which later runs are compared.
-The record "First routed passes and sign-off" gives both sign-off runs.
+The record "First routed passes and sign-off" gives both sign-off runs. The
+ECO runs start from route-4's routed database, keep its global routes and
+route only the nets that they touch, and their sign-off runs include DRC with
+the kit's main decks. Their hold column is func mode's, and the record "Hold
+and pin ECO on the routed database" gives shift mode.
 cts-1 is the first tree before the port tap, timed on the path to
 ``smp_ready`` alone.
 
@@ -60,3 +68,4 @@ The records below explain the runs that decided something.
    clock_tree
    congestion
    signoff
+   eco

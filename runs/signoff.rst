@@ -127,4 +127,5 @@ stay inside the session. On route-3 (signoff-2) the kit's main decks for the
 front end, the back end and the wells wrote no marker, nor did four of the six
 tiles of the extra rules; the other two tiles had run for over 100 minutes
 without a result when this record was written, so the check has no verdict. The routing check, which runs the router's own rule checker on every
-wire, passed on all three routes.
+wire, passed on all three routes. The record "Hold and pin ECO on the routed
+database" gives the DRC runs that followed, without the extra rules.
