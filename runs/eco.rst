@@ -2,7 +2,7 @@ Hold and pin ECO on the routed database
 =======================================
 
 Route-4 (commit 2b412df) met func setup and hold at every corner, and its
-sign-off run signoff-3 left four kinds of failure::
+sign-off run signoff-3 left five kinds of failure::
 
    fail hold/shift/slow_1p08V_125C: -1.6491 ns (at least 0), scan_in[5] to u_detect/threshold_saturated$_DFF_PN0_/SCD; 7 of 15456 endpoints miss
    fail output_hold/shift/slow_1p08V_125C: -0.96554 ns (at least 0), u_input/smp_ready$_DFF_PN0_/Q to smp_ready; 66 of 74 endpoints miss
@@ -52,8 +52,8 @@ rules), LVS, clocks and every hold check but one output::
    fail output_hold/shift/slow_1p08V_125C: -0.96521 ns (at least 0), u_input/smp_ready$_DFF_PN0_/Q to smp_ready; 1 of 74 endpoints miss
    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_energy/g_bin[1].level[0]$_DFF_PN0_/Q 302.6 fF (at most 300)
 
-The capacitance miss was already in route-4's list of 11, behind the SRAM
-pins. Func setup at the slow corner fell from +0.222 to +0.056 ns, on
+The capacitance miss was one of route-4's 11, whose pending row named only
+the SRAM pins. Func setup at the slow corner fell from +0.222 to +0.056 ns, on
 ``scan_in[3]``, whose five large delay cells overshot its hold target by
 0.19 ns and took the rest of its func margin.
 
@@ -88,9 +88,10 @@ sign-off run signoff-6 is a full ``make signoff``::
 
 Every check but that one passes, and the project's own checks pass on the
 final layout. The five buffered flop outputs in the energy unit were at 255 to
-271 fF of their 300 fF, and their buffers made their paths faster, since each
-one drives the long wire in place of the flop. Func setup is back at
-+0.221 ns on route-4's worst path.
+271 fF of their 300 fF. In the ECO's own timing their buffers made their
+paths 0.03 to 0.08 ns faster, since each one drives the long wire in place of
+the flop. Func setup is back at +0.221 ns, on a path from the DFT into the
+energy unit like route-4's worst.
 
 .. table:: Figures by run, slow corner unless named (ns, or a count)
 
@@ -122,8 +123,8 @@ slow corner, so that its func pin budget holds. Shift mode counts the same
 output from the mean arrival. Each delay cell gives 0.075 ns of hold at the
 fast corner and takes 0.218 ns of func setup at the slow corner, so the ten
 cells that hold needs would take 2.2 ns of its 1.4 ns of func setup slack.
-Both checks can only be met together with a clock tree whose mean insertion
-delay is well below today's 2.3 ns.
+By this count both checks can be met together only with a clock tree whose
+mean insertion delay is well below today's 2.3 ns.
 
 The report outputs' delay cells take their func setup slack at the slow
 corner down to about 0.3 ns. The 120 MHz ECO shortens their budget by about
