@@ -1,7 +1,12 @@
 # Functional mode constraints
 
 # Core clock
-set clk_period 8.6806
+# The 120 MHz revision sets acq_clk_period before it reads this file.
+if { [info exists ::acq_clk_period] } {
+  set clk_period $::acq_clk_period
+} else {
+  set clk_period 8.6806
+}
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.2604 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

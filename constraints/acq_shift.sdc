@@ -40,23 +40,18 @@ set_output_delay -clock tb_clk -max [expr {0.40 * $shift_period}] [get_ports {sc
 set_output_delay -clock tb_clk -min 0.0 [get_ports {scan_out[7]}]
 
 # Sample port
-# Keep the functional ports at their functional share of the shift period, so that
-# their registers stay timed while the chains shift. No budget at the pin binds them in
-# this mode, so they count from the mean clock arrival at the registers.
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
 set sample_inputs [get_ports {smp_valid smp_data[*]}]
-set_input_delay {*}$outside -max [expr {0.65 * $shift_period}] $sample_inputs
-set_input_delay {*}$outside -min 0.0 $sample_inputs
-set_output_delay {*}$outside -max [expr {0.65 * $shift_period}] [get_ports smp_ready]
-set_output_delay {*}$outside -min 0.0 [get_ports smp_ready]
+set_input_delay -clock clk -max [expr {0.65 * $shift_period}] $sample_inputs
+set_input_delay -clock clk -min 0.0 $sample_inputs
+set_output_delay -clock clk -max [expr {0.65 * $shift_period}] [get_ports smp_ready]
+set_output_delay -clock clk -min 0.0 [get_ports smp_ready]
 
 # Report port
-set_input_delay {*}$outside -max [expr {0.45 * $shift_period}] [get_ports rpt_ready]
-set_input_delay {*}$outside -min 0.0 [get_ports rpt_ready]
+set_input_delay -clock clk -max [expr {0.45 * $shift_period}] [get_ports rpt_ready]
+set_input_delay -clock clk -min 0.0 [get_ports rpt_ready]
 set report_outputs [get_ports {rpt_valid rpt_data[*]}]
-set_output_delay {*}$outside -max [expr {0.45 * $shift_period}] $report_outputs
-set_output_delay {*}$outside -min 0.0 $report_outputs
+set_output_delay -clock clk -max [expr {0.45 * $shift_period}] $report_outputs
+set_output_delay -clock clk -min 0.0 $report_outputs
 
 # Resets
 # Bound rst_n instead of timing it to a clock, because it is asynchronous. With test

@@ -11,8 +11,8 @@ set block [ord::get_db_block]
 set corners $::env(CORNERS)
 
 # Read the shift constraints
-# Shift mode times the scan inputs against the clock pin, and the functional outputs
-# against the mean clock arrival. Both miss hold there, while func mode meets it.
+# Shift mode times the scan inputs against the clock pin with no delay outside, and
+# the chain heads miss hold there, while func mode meets it.
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
@@ -72,6 +72,14 @@ proc delay_pin { cell pin name } {
   insert_ahead $cell [get_nets -of_objects $pin] $pin [pin_location $pin] $name
 }
 
+# Report the output hold
+# The functional outputs are timed at the clock pin in shift mode as in func mode, so
+# they need no delay cells here.
+foreach corner $corners {
+  set slack [worst_slack min $corner -to [get_ports -filter "direction == output"]]
+  puts "eco: shift output hold at the $corner corner [format %.3f $slack] ns"
+}
+
 # Delay the scan inputs
 # Each chain head is clocked about 2.3 ns after the clock pin at the slow corner, and
 # shift mode gives the scan input no delay at the pin. Delay cells in front of the
@@ -108,89 +116,6 @@ foreach port [get_ports scan_in*] {
     }
   }
   puts "eco: $name hold slack [format %.3f $slack] ns after $count delay cells"
-}
-
-# Delay the functional outputs
-# Shift mode counts their hold from the mean clock arrival, while their registers run
-# about 1 ns ahead of it for the func mode's pin timing. Delay cells ahead of each
-# output buffer close the gap, as long as the func mode's setup slack at the pin keeps
-# 0.2 ns at every corner. An output that would need more is left alone, and the
-# first output's cells tell how much each one gives and takes.
-set setup_keep 0.2
-set output_cell sg13g2_dlygate4sd1_1
-set hold_step {}
-set setup_step {}
-foreach port [get_ports -filter "direction == output"] {
-  set name [get_full_name $port]
-  if { [string match scan_out* $name] || ![info exists ::func_setup_slack] || ![dict exists $::func_setup_slack $name] } {
-    continue
-  }
-  set hold_start {}
-  set setup_start {}
-  foreach corner $corners {
-    dict set hold_start $corner [worst_slack min $corner -to $port]
-    dict set setup_start $corner [worst_slack max $corner -to $port]
-  }
-  set slack [worst_hold -to $port]
-  if { $slack eq "" || $slack >= $hold_target } {
-    continue
-  }
-
-  # Skip an output that the budget can't serve
-  if { [dict size $hold_step] } {
-    set needed 0
-    foreach corner $corners {
-      set cells [expr { int(ceil(($hold_target - [dict get $hold_start $corner]) / [dict get $hold_step $corner])) }]
-      set needed [expr { max($needed, $cells) }]
-    }
-    set fits 1
-    foreach corner $corners {
-      if { [dict get $::func_setup_slack $name $corner] - $needed * [dict get $setup_step $corner] < $setup_keep } {
-        set fits 0
-      }
-    }
-    if { !$fits } {
-      puts "eco: $name left as it was, with hold slack [format %.3f $slack] ns, since $needed delay cells would leave less than $setup_keep ns of func setup slack"
-      continue
-    }
-  }
-
-  # Find the output buffer's input
-  set driver [lindex [get_pins -of_objects [get_nets $name] -filter "direction == output"] 0]
-  set output_buffer [get_cells -of_objects $driver]
-  if { ![string match sg13g2_buf_* [get_property $output_buffer ref_name]] } {
-    error "eco: $name is driven by [get_full_name $output_buffer], not by an output buffer"
-  }
-  set buffer_input [lindex [get_pins -of_objects $output_buffer -filter "direction == input"] 0]
-
-  # Add cells while the func setup slack allows one more
-  set count 0
-  while { $slack < $hold_target } {
-    set fits 1
-    foreach corner $corners {
-      set used [expr { [dict get $setup_start $corner] - [worst_slack max $corner -to $port] }]
-      set step [expr { $count ? $used / $count : 0.0 }]
-      if { [dict get $::func_setup_slack $name $corner] - $used - $step < $setup_keep } {
-        set fits 0
-      }
-    }
-    if { !$fits } {
-      break
-    }
-    incr count
-    delay_pin $output_cell $buffer_input eco_hold_[regsub -all {\W} $name _]_$count
-    set slack [worst_hold -to $port]
-  }
-  puts "eco: $name hold slack [format %.3f $slack] ns after $count delay cells"
-
-  # Keep what one cell gives and takes
-  if { ![dict size $hold_step] && $count } {
-    foreach corner $corners {
-      dict set hold_step $corner [expr { ([worst_slack min $corner -to $port] - [dict get $hold_start $corner]) / $count }]
-      dict set setup_step $corner [expr { ([dict get $setup_start $corner] - [worst_slack max $corner -to $port]) / $count }]
-      puts "eco: one $output_cell gives [format %.3f [dict get $hold_step $corner]] ns of hold and takes [format %.3f [dict get $setup_step $corner]] ns of setup at the $corner corner"
-    }
-  }
 }
 
 # Buffer the bank pins

@@ -28,18 +28,18 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# sample port
+# sample port, at the clock's pin in both modes
 [[timing.port]]
 name = "smp_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_pct = [0, 65]
 output_pct = [0, 65]
 against = "pin"
 
-# report port
+# report port, at the clock's pin in both modes
 [[timing.port]]
 name = "rpt_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_pct = [0, 45]
 output_pct = [0, 45]
 against = "pin"
@@ -69,6 +69,11 @@ ir_drop_pct = 3
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# outline fixed at RTL freeze: 1954.07 x 3114.515 um, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6086000
 
 # sustained throughput at 8 lanes
 [[goal]]

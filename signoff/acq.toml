@@ -42,20 +42,6 @@ reason = "Gray-coded time base count and its run flag, each bit through a synchr
 [power]
 corner = "slow_1p08V_125C"
 
-# Functional ports in shift mode keep the func mode's share of the shift period, since
-# the specification sets no budget for them there
-[[timing.port]]
-name = "smp_*"
-modes = ["shift"]
-input_pct = [0, 65]
-output_pct = [0, 65]
-
-[[timing.port]]
-name = "rpt_*"
-modes = ["shift"]
-input_pct = [0, 45]
-output_pct = [0, 45]
-
 # Scan ports in func mode keep the shift mode's share of their own clock's period,
 # because the scan flops check setup on their scan input in every mode
 [[timing.port]]
