@@ -44,7 +44,8 @@
       "+test=tag_change",
       "+test=saturate",
       "+test=edges",
-      "+test=seam"
+      "+test=seam",
+      "+test=seam_runs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -190,15 +190,24 @@ Report bit 62 tells a live pass from a replayed one.
 A pass of B samples finishes start times 0 to B - 2,048. It reports
 unsaturated start times up to B - 2,050 and saturated runs up to B - 2,049,
 because a peak needs the two start times after it and a run only one. To
-cover every start time, consecutive blocks overlap by 2,051 samples. Accept
-reports with start time 2 or more from every pass but the first, and reports
-with start time B - 2,050 or less from every pass that another follows. Then
-every unsaturated start time is decided exactly once, with both neighbour
-pairs present.
+cover every start time, consecutive blocks overlap by 2,079 samples. Accept
+reports with start time 16 or more from every pass but the first, and reports
+with start time B - 2,064 or less from every pass that another follows. Then
+every unsaturated start time and every saturated run of up to 31 start times
+is reported exactly once, at the start time that one pass over the whole
+stream would give. The overlap is 31 samples longer than the 2,048 that the
+unsaturated peaks need, so that a pass which cuts a run at the seam leaves its
+report to the other pass. The specification, section Coverage and overlap,
+shows why.
 
-Each pass advances the stream by B - 2,051 new samples, which the live
-stream delivers in the time that the engine takes 4 (B - 2,051) samples. The
-live pass and R replays need (R + 1) B samples, so R <= 3 - 8,204 / B. The
+A saturated run longer than 31 start times gives one report for every 31 of
+them. At a seam you keep at least one report of such a run, and no two less
+than 16 start times apart, but the reports after the seam can lie up to 15
+start times away from those of one pass.
+
+Each pass advances the stream by B - 2,079 new samples, which the live
+stream delivers in the time that the engine takes 4 (B - 2,079) samples. The
+live pass and R replays need (R + 1) B samples, so R <= 3 - 8,316 / B. The
 120 MHz revision keeps the ratio of engine rate to live rate and so the
 replay count.
 
@@ -208,33 +217,16 @@ replay count.
    Quantity                                       Value
    =============================================  ============================
    start times finished by a pass                 0 to 30,720
-   unsaturated start times reported and accepted  0 to 30,718
-   last start time of a saturated run reported    30,719
-   new samples per pass                           30,717
-   first sample of pass k in the live stream      30,717 k
-   first start time accepted from pass k + 1      2, which is 30,719 in pass k
+   accepted from a pass that another follows      0 to 30,704
+   new samples per pass                           30,689
+   first sample of pass k in the live stream      30,689 k
+   first start time accepted from pass k + 1      16, which is 30,705 in pass k
    replay budget R                                2.75, so two full replays
    =============================================  ============================
 
 A report at start time t from block k, live or replayed, lies at live stream
-index 30,717 k + t. The start time field holds 16 bits, so with blocks longer
+index 30,689 k + t. The start time field holds 16 bits, so with blocks longer
 than 65,536 samples extend it from the position in the pass.
-
-Saturated runs near the seam are the exception, because each pass cuts its
-runs at its end. For runs shorter than 31 start times, counted in pass k, the
-specification, section Coverage and overlap, gives these outcomes.
-
-.. table:: Saturated runs at the seam between pass k and pass k + 1
-
-   ===============================================  ============================================
-   Run in pass k                                    Outcome
-   ===============================================  ============================================
-   isolated start time at B - 2,049                 both passes report it, and the acceptance
-                                                    window keeps the report of pass k + 1
-   from B - 2,051 or earlier to B - 2,048           neither pass reports it
-   from B - 2,052 or earlier to B - 2,047 or later  pass k + 1 reports it once, at the middle of
-                                                    its part in that pass
-   ===============================================  ============================================
 
 Test and tie-offs
 -----------------

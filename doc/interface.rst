@@ -149,8 +149,9 @@ starts only if the records queued plus the frames started and not yet decided
 number fewer than 8. Each frame gives at most one record, so no record is ever
 dropped. Records leave in the order in which they were decided, which within a
 pass is increasing start time. A pass of B samples reports unsaturated start
-times 0 to B - 2,050 and saturated runs up to B - 2,049, and the specification, section Passes and restarts, gives the
-overlap that a canceller needs between passes.
+times 0 to B - 2,050 and saturated runs up to B - 2,049. The specification,
+section Passes and restarts, gives the overlap and the acceptance window that
+a canceller needs between passes.
 
 Time base and stamps
 --------------------

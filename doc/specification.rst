@@ -385,24 +385,37 @@ Coverage and overlap
 A pass of B samples (stream indices 0 to B - 1) finishes start times 0 to
 B - 2,048. An unsaturated start time needs the two after it, so the pass can
 report unsaturated start times 0 to B - 2,050. A saturated run needs only the
-start time after it, so its report can reach B - 2,049.
+start time after it, so its report can reach B - 2,049. A pass judges a run in
+full only if it holds the unsaturated start time before the run and the one
+after it.
 
 A canceller that must cover every start time overlaps consecutive passes by
-2,051 samples. From every pass but the first, it accepts only reports with
-start time 2 or more, and from every pass that another follows, only reports
-with start time B - 2,050 or less. With this rule, pass k + 1 begins at the sample that is
-start time B - 2,051 of pass k, and it accepts from B - 2,049 of pass k on. Pass
-k covers up to B - 2,050, so every unsaturated start time is decided once, with
-both neighbour pairs present, in exactly one pass.
+2,079 samples, which is 2,048 plus the run cap of 31. From every pass but the
+first, it accepts only reports with start time 16 or more, and from every pass
+that another follows, only reports with start time B - 2,064 or less. Pass
+k + 1 then begins at the sample that is start time B - 2,079 of pass k, and its
+start time 16 is B - 2,063 of pass k, right after the last one that pass k
+accepts.
 
-A saturated run near the seam is the exception, because the runs are cut at
-the end of each pass. For runs shorter than 31, counted in pass k:
+With this rule every unsaturated start time and every saturated run of up to
+31 start times is reported exactly once, at the start time that one pass over
+the whole stream would give:
 
-* An isolated saturated start time at B - 2,049 is reported by both passes,
-  and the acceptance window keeps only the later report.
-* A run from B - 2,051 or earlier to exactly B - 2,048 is reported by neither.
-* A run from B - 2,052 or earlier to B - 2,047 or later is reported once, by
-  pass k + 1, at the middle of its part in that pass.
+* A report that pass k accepts belongs to a run that ends by B - 2,049, so
+  pass k decides it with the start time after the run.
+* A report that pass k + 1 accepts belongs to a run that begins at its start
+  time 1 or later, so the pass holds the run's first start time and the one
+  before it. An unsaturated start time there has both left neighbours.
+* A run that pass k cuts at its end is never reported by pass k, and pass
+  k + 1 reports it at its start time 16 or later.
+* A run that pass k + 1 cuts at its start is reported there at start time 15
+  or less, which the canceller drops, and pass k reports it in full.
+
+A run longer than 31 start times gives one report for every 31 of them. At a
+seam the canceller keeps at least one report of such a run, and no two less
+than 16 start times apart, but where pass k + 1 cuts the run at its start, the
+reports after the seam can lie up to 15 start times away from those of one
+pass.
 
 Replays
 ~~~~~~~
@@ -411,11 +424,11 @@ At 8 lanes and 115.2 MHz the engine takes 7.2 Msps. The live stream is
 1.8 Msps, 900 kcps at 2 samples per chip, so the engine is exactly 4 times
 faster. The canceller buffers each block and sends the live pass and its
 replays back to back at the full rate. Every pass holds B samples and
-advances the stream by B - 2,051 new samples. Those arrive in
-(B - 2,051) / 1.8 Msps, and in that time the engine takes 4 (B - 2,051)
+advances the stream by B - 2,079 new samples. Those arrive in
+(B - 2,079) / 1.8 Msps, and in that time the engine takes 4 (B - 2,079)
 samples. The live pass and R replays need (R + 1) B samples, so::
 
-   R <= 3 - 8,204 / B
+   R <= 3 - 8,316 / B
 
 For B = 32,768 this gives R <= 2.75, so two full replays fit. At exactly
 4 times the live rate no block length allows three. The 120 MHz revision keeps
@@ -426,10 +439,10 @@ the ratio (7.5 Msps against 1.875 Msps) and the count.
    ==============  ===============  ============
    Block length B  Replay budget R  Full replays
    ==============  ===============  ============
-   4,102           1.00             1
-   8,192           1.998            1
-   8,204           2.00             2
-   16,384          2.50             2
+   4,158           1.00             1
+   8,192           1.985            1
+   8,316           2.00             2
+   16,384          2.49             2
    32,768          2.75             2
    65,536          2.87             2
    ==============  ===============  ============
@@ -756,5 +769,7 @@ detection read never meets an accumulation read.
    edges         bursts at start time 0 and at the last reportable start time of a pass, and one
                  beyond it
    seam          two overlapping passes with bursts at the seam
+   seam_runs     saturated runs of 1, 5, 16, 31 and 40 start times at each offset where the seam
+                 changes their outcome, each in a pair of overlapping passes
    shift_change  an energy shift write in the middle of a pass
    ============  ===================================================================================

@@ -36,6 +36,23 @@ END = 15
 
 RESET_MARKER = 1 << 36
 
+# Canceller's pass overlap and acceptance window
+# A saturated run of up to RUN_CAP start times lies wholly inside the window of one
+# pass that sees it from its first start time to the one after its last.
+OVERLAP = SPAN + RUN_CAP
+FIRST_ACCEPTED = (RUN_CAP + 1) // 2
+LAST_ACCEPTED_BACK = SPAN + FIRST_ACCEPTED
+
+
+def accepted(start, length, first_pass, last_pass):
+    """Return True if the canceller keeps a report at this start time of a pass of length samples."""
+
+    if not first_pass and start < FIRST_ACCEPTED:
+        return False
+    if not last_pass and start > length - LAST_ACCEPTED_BACK:
+        return False
+    return True
+
 
 def signed4(value):
     return value - 16 if value & 8 else value

@@ -341,27 +341,86 @@ def seam():
     case = Case("seam", 10)
     case.load(shift=4)
 
-    # Replay one block with an overlap of 2,051 samples
+    # Replay one block with the canceller's overlap
     length = 2150
-    offset = length - 2051
-    bursts = [Burst(20, 1, 2), Burst(length - 2049, 1, 5), Burst(180, 1, 7)]
+    offset = length - model.OVERLAP
+    bursts = [Burst(20, 1, 2), Burst(length - 2049, 1, 5), Burst(150, 1, 7)]
     in_phase, quadrature = case.block(offset + length, bursts)
     case.send((in_phase[:length], quadrature[:length]), LIVE)
     case.send((in_phase[offset:], quadrature[offset:]), REPLAYED)
     case.present(LIVE, 20, 2)
     case.absent(LIVE, length - 2049)
     case.present(REPLAYED, length - 2049 - offset, 5)
-    case.present(REPLAYED, 180 - offset, 7)
+    case.present(REPLAYED, 150 - offset, 7)
 
     # Show the canceller's view of both passes
     def canceller(reports):
         accepted = sorted(start + (offset if stream else 0) for stream, _, _, start in reports
-                          if stream == LIVE or start >= 2)
+                          if model.accepted(start, length, stream == LIVE, stream == REPLAYED))
         print(f"  canceller accepts start times {accepted} of the block")
-        if accepted != [20, length - 2049, 180]:
+        if accepted != [20, length - 2049, 150]:
             sys.exit("FAIL seam: canceller view differs from the bursts")
 
     case.views.append(canceller)
+    return case
+
+
+def seam_runs():
+    case = Case("seam_runs", 13)
+    case.load(shift=2)
+    configuration = list(case.operations)
+
+    # Place saturated runs where the seam changes their outcome
+    # Each placement needs a pair of passes, so the passes are kept short and only the
+    # offsets where the outcome changes are run here. The model tests place every length
+    # at every offset.
+    length = model.OVERLAP + 10
+    step = length - model.OVERLAP
+    last = length - model.SPAN
+    accepted_middle = step + model.FIRST_ACCEPTED
+    placements = [
+        (1, last),
+        (5, step - 1),
+        (5, last - 4),
+        (16, accepted_middle - 1 - 7),
+        (16, accepted_middle - 7),
+        (31, step - 1),
+        (31, last - 30),
+        (40, accepted_middle - 1 - 15),
+    ]
+    for run, first in placements:
+        middle = (run - 1) // 2
+
+        # Build the run from copies of the code one chip apart
+        # At amplitude 1, 0.3 bin off centre and shift 2 they saturate every start time
+        # from the first copy to the last and none outside. A start time between two
+        # copies takes half of each, and one just outside takes half of one, so the
+        # energy leaves margin on both sides of the clip.
+        starts = sorted(set(range(first, first + run, 2)) | {first + run - 1})
+        bursts = [Burst(start, 1, 0.3, phase=0.0) for start in starts]
+        in_phase, quadrature = case.block(step + length, bursts, noise=0.0)
+
+        # Check that exactly the planned start times saturate
+        sums = model.start_time_sums(in_phase, quadrature, case.chips, 2)
+        saturated = [t for t in range(len(sums)) if sums[t].max() == model.SATURATED]
+        if saturated != list(range(first, first + run)):
+            sys.exit(f"FAIL seam_runs: run of {run} from {first} saturates {saturated}")
+
+        # Send both passes and keep what the canceller accepts
+        before = len(case.operations)
+        case.send((in_phase[:length], quadrature[:length]), LIVE)
+        case.send((in_phase[step:], quadrature[step:]), REPLAYED)
+        entries = model.run(configuration + case.operations[before:])
+        kept = []
+        for stream, _, _, start in map(model.fields, entries):
+            if stream == LIVE and model.accepted(start, length, True, False):
+                kept.append(start)
+            elif stream == REPLAYED and model.accepted(start, length, False, True):
+                kept.append(start + step)
+        inside = kept and all(first <= start < first + run for start in kept)
+        if run <= model.RUN_CAP and kept != [first + middle] or not inside:
+            sys.exit(f"FAIL seam_runs: run of {run} from {first} kept at {kept}")
+        print(f"  run of {run} from {first}: canceller keeps {kept}")
     return case
 
 
@@ -403,7 +462,7 @@ def min_resets():
 
 
 CASES = [workload, stalls, config, core_reset, tb_reset, live_rate, tag_change, saturate, edges,
-         seam, shift_change, min_resets]
+         seam, seam_runs, shift_change, min_resets]
 
 
 def main():

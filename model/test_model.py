@@ -210,6 +210,62 @@ def test_saturated_cap():
     assert feed(peaks([SAT] * 30)) == [], "open run reported"
 
 
+def pass_reports(values, first, last):
+    """Return (start, bin) of the reports that one pass over start times first to last decides."""
+
+    detector = model.Detector()
+    reports = []
+    for start in range(first, last + 1):
+        found = detector.finish(values[start], 3, 0x40)
+        if found is not None:
+            reports.append((found[2] + first, found[0]))
+    return reports
+
+
+def canceller_view(values, length):
+    """Return the start times of the block that the canceller keeps from two overlapping passes."""
+
+    step = length - model.OVERLAP
+    last = length - model.SPAN
+    kept = [start for start, _ in pass_reports(values, 0, last)
+            if model.accepted(start, length, True, False)]
+    kept += [start for start, _ in pass_reports(values, step, step + last)
+             if model.accepted(start - step, length, False, True)]
+    return sorted(kept)
+
+
+def test_seam_runs():
+    # Place runs of every length at every offset across the seam of two passes
+    length = 2200
+    step = length - model.OVERLAP
+    last = length - model.SPAN
+    cases = 0
+    for run in list(range(1, model.RUN_CAP + 1)) + [32, 40, 62]:
+        for first in range(step - run - 3, last + 4):
+            values = peaks([0] * (step + last + 1))
+            for start in range(first, first + run):
+                values[start] = [model.SATURATED if b == 5 else 0 for b in range(8)]
+            kept = canceller_view(values, length)
+            if run <= model.RUN_CAP:
+                assert kept == [first + (run - 1) // 2], f"run of {run} from {first}: kept {kept}"
+            else:
+                whole = [start for start, _ in pass_reports(values, 0, step + last)]
+                assert kept and all(first <= start < first + run for start in kept), \
+                    f"run of {run} from {first}: kept {kept}"
+                assert all(b - a >= model.FIRST_ACCEPTED for a, b in zip(kept, kept[1:])), \
+                    f"run of {run} from {first}: kept {kept}, whole pass {whole}"
+            cases += 1
+
+    # Place one unsaturated peak at every offset
+    for first in range(step - 3, last + 4):
+        values = peaks([0] * (step + last + 1))
+        values[first] = [1000 if b == 2 else 0 for b in range(8)]
+        kept = canceller_view(values, length)
+        assert kept == [first], f"peak at {first}: kept {kept}"
+        cases += 1
+    print(f"  {cases} placements, each kept once")
+
+
 def test_registers():
     registers = model.Registers()
     assert (registers.shift, registers.rank, registers.scale, registers.address) == (8, 3, 0x40, 0)

@@ -789,7 +789,7 @@ module acq_tb;
         first_core_length = 4;
         first_time_base_length = 2;
       end
-      "saturate", "edges", "seam": begin
+      "saturate", "edges", "seam", "seam_runs": begin
         case_names.push_back(test_name);
         ready_bursts = 1'b1;
       end
