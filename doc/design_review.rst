@@ -64,7 +64,7 @@ it. Results are recorded with the runs, not here.
    * - S1
      - high
      - With B = 10,000 the first pass finishes start times 0 to 7,952. The peak pick for 7,951 and 7,952 needs 7,953 and 7,954, which never finish. Zero neighbours report a burst twice, and discarding alone loses one.
-     - Undecided start times are discarded at a restart. The canceller overlaps passes by 2,051 samples and accepts start times 2 and above from every later pass. Saturated runs at the seam stay an exception, stated in the specification.
+     - Undecided start times are discarded at a restart. The canceller overlaps passes by 2,079 samples and accepts start times 16 and above from every later pass (row F2 gives the last change).
      - testbench run seam
    * - S2
      - medium
@@ -85,8 +85,8 @@ it. Results are recorded with the runs, not here.
    * - F2
      - medium
      - A saturated run that touches the seam between passes is judged by neither pass in full. An isolated saturated start time at B - 2,049 is reported by both passes, and a run that ends exactly at B - 2,048 by neither.
-     - None in the engine. The specification lists the outcomes at the seam, and the canceller's acceptance window (start times 2 and above in a later pass, B - 2,050 and below in a pass that another follows) removes the double report. A run cut at the seam can still be lost or reported off its middle.
-     - not covered by a testbench run
+     - None in the engine. The canceller overlaps passes by 2,079 samples, 31 more than before, and accepts start times 16 and above from every later pass and B - 2,064 and below from every pass that another follows. Every run of up to 31 start times then lies in the window of one pass that judges it in full, and is reported once at its middle. A longer run keeps at least one report at a seam, and the reports after the seam can lie up to 15 start times off those of one pass.
+     - model test of every run length from 1 to 31, and 32, 40 and 62, at every offset across a seam; testbench runs seam and seam_runs
    * - F3
      - low
      - A register behind a stopped clock gate sees its asynchronous reset only on a falling reset edge in simulation. From a start of zeros the energy shift, rank and scale kept 0 instead of their reset values.

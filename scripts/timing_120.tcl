@@ -44,7 +44,7 @@ proc endpoint_group { pin } {
   if { [string match RM_IHPSG13* $cell] } {
     return "SRAM input"
   }
-  if { [regexp {^(g_street\\?\[\d\\?\]\.u_street|g_[a-z]+\\?\[\d+\\?\]\.[a-z_]+|u_[a-z]+)} $instance unit] } {
+  if { [regexp {^(g_street\\?\[\d\\?\]\.u_street|g_[a-z]+\\?\[\d+\\?\]\.[a-z_]+|u_[a-z_]+)} $instance unit] } {
     regsub -all {\\} $unit {} unit
     regsub {\[\d+\]} $unit {[*]} unit
     return $unit
@@ -52,25 +52,33 @@ proc endpoint_group { pin } {
   return "other"
 }
 
-# Collect the failing endpoints and their worst paths
-set ends [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
-puts "timing_120: [llength $ends] failing setup endpoints"
+# Collect the endpoints near the limit and the worst paths of those that fail
+set near_limit 0.3
+set ends [find_timing_paths -path_delay max -slack_max $near_limit -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
 set instances [dict create]
 set groups [dict create]
-set count [dict create]
+set failing [dict create]
+set near [dict create]
+set failing_count 0
 set worst_slack ""
 set total_negative 0.0
 foreach end $ends {
   set slack [get_property $end slack]
   set group [endpoint_group [$end pin]]
+  dict incr near $group
+  if { ![dict exists $groups $group] } {
+    dict set groups $group [list $slack [get_full_name [$end pin]] [[$end pin] is_top_level_port]]
+    dict set failing $group 0
+  }
+  if { $slack >= 0.0 } {
+    continue
+  }
+  incr failing_count
+  dict incr failing $group
   if { $worst_slack eq "" } {
     set worst_slack $slack
   }
   set total_negative [expr {$total_negative + $slack}]
-  dict incr count $group
-  if { ![dict exists $groups $group] } {
-    dict set groups $group [list $slack [get_full_name [$end pin]] [[$end pin] is_top_level_port]]
-  }
   foreach point [get_property $end points] {
     set pin [get_property $point pin]
     if { [$pin is_top_level_port] } {
@@ -84,13 +92,20 @@ foreach end $ends {
   }
 }
 set instance_count [dict size $instances]
-puts "timing_120: $instance_count instances on the worst paths"
+puts "timing_120: $failing_count failing setup endpoints, $instance_count instances on their worst paths"
 
-# Count the endpoints near the limit
-set near [dict create]
-foreach margin {0.05 0.10 0.20} {
-  dict set near $margin [llength [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]]
+# Read the output ports that stay clear of the limit
+foreach {group ports} {"port smp_ready" smp_ready "port rpt_data" rpt_data* "port rpt_valid" rpt_valid} {
+  if { ![dict exists $groups $group] } {
+    set end [lindex [find_timing_paths -path_delay max -to [get_ports $ports]] 0]
+    if { $end ne "" } {
+      dict set groups $group [list [get_property $end slack] [get_full_name [$end pin]] 1]
+      dict set failing $group 0
+      dict set near $group 0
+    }
+  }
 }
+
 puts "timing_120: counting standard cells"
 set total 0
 foreach instance [get_cells *] {
@@ -110,21 +125,21 @@ if { $worst_slack ne "" } {
 } else {
   puts $report "worst setup slack above 0, total negative slack 0"
 }
-puts $report "failing endpoints [llength $ends]"
-dict for {margin number} $near {
-  puts $report "endpoints below +$margin ns $number"
-}
+puts $report "failing endpoints $failing_count, endpoints below +$near_limit ns [llength $ends]"
 puts $report "instances on their worst paths $instance_count of $total standard cells ([format %.2f [expr {100.0 * $instance_count / $total}]]%)"
 puts $report ""
-puts $report [format "%-34s %9s %10s  %s" group endpoints "worst ns" "worst endpoint"]
+puts $report [format "%-34s %8s %8s %10s  %s" group failing "< +$near_limit" "worst ns" "worst endpoint"]
 # Path objects do not outlive the next search, so the groups keep names and slacks.
 dict for {group worst} $groups {
   lassign $worst slack pin
-  puts $report [format "%-34s %9d %10.3f  %s" $group [dict get $count $group] $slack $pin]
+  puts $report [format "%-34s %8d %8d %10.3f  %s" $group [dict get $failing $group] [dict get $near $group] $slack $pin]
 }
 puts $report ""
 dict for {group worst} $groups {
   lassign $worst slack pin is_port
+  if { [dict get $failing $group] == 0 } {
+    continue
+  }
   if { $is_port } {
     set to [get_ports $pin]
   } else {
