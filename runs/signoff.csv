@@ -1,16 +1,16 @@
 name,figure,value
 acq,bench_cycles,64510
 acq,bench_sample_cycles,16
-acq,cell_area_um2,1.0016e+06
+acq,cell_area_um2,995670
 acq,core_area_um2,5.97976e+06
 acq,die_area_um2,6.08598e+06
 acq,excepted_endpoints,14576
 acq,exceptions,16
-acq,hold_slack_ns,-0.965252
+acq,hold_slack_ns,0.038867
 acq,max_delays_ns,8
 acq,period_ns,8.6806
 acq,power_mw,54.7954
-acq,setup_slack_ns,0.221376
+acq,setup_slack_ns,0.219327
 acq,synth_cells,42834
 acq,timed_endpoints,45555
-acq,wire_length_um,3.91729e+06
+acq,wire_length_um,3.90717e+06
