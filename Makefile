@@ -65,6 +65,7 @@ picture-final:
 layout:
 	$(ORFS) finish
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-120
 
 # Hold and pin ECO on the routed database
 ECO_VARIANT = $(FLOW_VARIANT)_eco
@@ -92,6 +93,30 @@ $(FINAL)/6_1_fill.odb: $(ECO_OBJECTS)/eco_budget.tcl flow/eco.tcl constraints/ac
 $(FINAL)/6_final.gds: $(FINAL)/6_1_fill.odb
 	$(ORFS_ECO) do-6_report do-gds
 
+# Timing ECO at 120 MHz on the frozen base
+REVISION_VARIANT = $(FLOW_VARIANT)_120
+FINAL_120 = $(WORK_HOME)/results/ihp-sg13g2/acq/$(REVISION_VARIANT)
+OBJECTS_120 = $(WORK_HOME)/objects/ihp-sg13g2/acq/$(REVISION_VARIANT)
+ORFS_120 = env ECO_SOURCE=$(FINAL)/6_final.odb ECO_SPEF=$(OBJECTS_120)/base \
+	FUNC_SDC=$(CURDIR)/constraints/acq_func_120.sdc \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(REVISION_VARIANT) \
+	LANES=$(LANES) NUM_CORES=$(NUM_CORES)
+
+.PHONY: eco-120
+eco-120: $(FINAL_120)/6_final.gds
+
+$(OBJECTS_120)/base_slow.spef: $(FINAL)/6_final.gds scripts/extract.tcl
+	mkdir -p $(FINAL_120) $(OBJECTS_120)
+	ODB=$(FINAL)/6_final.odb OUT=$(OBJECTS_120)/base openroad -exit -no_init scripts/extract.tcl
+
+$(FINAL_120)/6_1_fill.odb: $(OBJECTS_120)/base_slow.spef flow/eco_120.tcl constraints/acq_func_120.sdc constraints/acq_func.sdc
+	$(ORFS_120) run RUN_SCRIPT=flow/eco_120.tcl RUN_LOG_NAME_STEM=6_0_eco_120
+	cp $(FINAL_120)/6_1_fill.sdc $(FINAL_120)/6_final.sdc
+
+$(FINAL_120)/6_final.gds: $(FINAL_120)/6_1_fill.odb
+	$(ORFS_120) do-6_report do-gds
+
 # Floorplan and scan check on the final database
 place-check-final:
 	env $$($(ORFS) $(addprefix print-,$(CHECKED_SETTINGS)) | sed -n 's/^\([A-Z_]*\): /\1=/p') \
@@ -101,16 +126,30 @@ place-check-final:
 # Hand-off views
 HANDOFF = build/handoff
 
+# Write each corner's Liberty in a session of its own, and check it against the flat
+# timing of the same layout.
 views:
-	mkdir -p $(HANDOFF)
-	for corner in slow typical fast; do \
-		CORNER=$$corner RESULTS=$(FINAL) OUT=$(HANDOFF) openroad -exit -no_init scripts/views.tcl || exit 1; \
+	for revision in base_eco:8.6806 base_120:8.3333; do \
+		period=$${revision#*:}; \
+		revision=$${revision%:*}; \
+		results=$(WORK_HOME)/results/ihp-sg13g2/acq/$$revision; \
+		out=$(HANDOFF)/$$revision; \
+		mkdir -p $$out; \
+		ODB=$$results/6_final.odb OUT=$$out/acq openroad -exit -no_init scripts/extract.tcl || exit 1; \
+		for corner in slow typical fast; do \
+			CORNER=$$corner PERIOD=$$period RESULTS=$$results SPEF=$$out/acq_$$corner.spef OUT=$$out \
+				openroad -exit -no_init scripts/views.tcl || exit 1; \
+			VIEW=flat CORNER=$$corner RESULTS=$$results SPEF=$$out/acq_$$corner.spef OUT=$$out \
+				openroad -exit -no_init scripts/check_views.tcl || exit 1; \
+			VIEW=model CORNER=$$corner RESULTS=$$results OUT=$$out \
+				sta -no_init -exit scripts/check_views.tcl || exit 1; \
+		done; \
+		cp $$results/6_final.gds $$out/acq.gds; \
+		cp $$results/6_final.v $$out/acq.v; \
+		cp constraints/acq_shift.sdc $$out/; \
 	done
-	cp $(FINAL)/6_final.gds $(HANDOFF)/acq.gds
-	cp $(FINAL)/6_final.v $(HANDOFF)/acq.v
-	cp $(FINAL)/6_final.spef $(HANDOFF)/acq.spef
-	cp $(FINAL)/6_final.sdc $(HANDOFF)/acq.sdc
-	cp constraints/acq_func.sdc constraints/acq_shift.sdc $(HANDOFF)/
+	cp constraints/acq_func.sdc $(HANDOFF)/base_eco/
+	cp constraints/acq_func.sdc constraints/acq_func_120.sdc $(HANDOFF)/base_120/
 
 # Full sign-off from a clean build
 signoff:

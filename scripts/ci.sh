@@ -64,6 +64,17 @@ if [ $status -eq 0 ]; then
 fi
 record function $status
 
+# Run the bench at the 120 MHz period
+echo "ci: sign-off bench of the 120 MHz revision"
+signoff run signoff/acq_eco.toml --only lock,design,bench -j 6 --out build/signoff/ci_function_120 > build/ci/function_120.log 2>&1
+status=$?
+cat build/ci/function_120.log
+if [ $status -eq 0 ]; then
+  verdict build/ci/function_120.log "SIGNOFF PARTIAL"
+  status=$?
+fi
+record function_120 $status
+
 wait $flow_pid
 status=$?
 tail -n 40 build/ci/flow.log

@@ -4,10 +4,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-results=build/flow/results/ihp-sg13g2/acq/base_eco
+flow=build/flow/results/ihp-sg13g2/acq
 # Set SIGNOFF_OUT and SIGNOFF_LOGS to keep a second run apart from the first.
 out=${SIGNOFF_OUT:-build/signoff/full}
 logs=${SIGNOFF_LOGS:-build/checks}
+jobs=${JOBS:-6}
 mkdir -p build/checks $logs
 passed=0
 failed=0
@@ -27,8 +28,15 @@ record() {
   fi
 }
 
-# Build the layout
-echo "signoff: flow to GDS"
+# Revisions by name: results, sign-off configuration, func constraints
+declare -A results=([base]=$flow/base_eco [120]=$flow/base_120)
+declare -A configuration=([base]=signoff/acq.toml [120]=signoff/acq_eco.toml)
+declare -A func_sdc=([base]=constraints/acq_func.sdc [120]=constraints/acq_func_120.sdc)
+declare -A command_out=([base]=$out [120]=${out}_120)
+revisions="base 120"
+
+# Build both layouts
+echo "signoff: flow to GDS, base and 120 MHz revisions"
 make layout > $logs/flow.log 2>&1
 status=$?
 tail -n 20 $logs/flow.log
@@ -36,63 +44,86 @@ record flow $status
 
 # Check that the committed feed points match the grid
 # The chip's TopMetal2 straps cross the block every 100 um for each supply.
-echo "signoff: supply feed points"
-openroad -python -exit -no_init scripts/power_sources.py $results/6_final.odb 100 \
-  build/checks/sources.toml > $logs/sources.log 2>&1 &&
-  diff build/checks/sources.toml signoff/acq.sources.toml
-record sources $?
+for revision in $revisions; do
+  echo "signoff: supply feed points, $revision"
+  openroad -python -exit -no_init scripts/power_sources.py ${results[$revision]}/6_final.odb 100 \
+    $logs/sources_$revision.toml > $logs/sources_$revision.log 2>&1 &&
+    diff $logs/sources_$revision.toml signoff/acq.sources.toml
+  record sources_$revision $?
+done
+cp $logs/sources_base.toml build/checks/sources.toml
 
-# Run the sign-off command in the background
-# The own checks below need only the layout, and the clock reports wait for the
-# parasitics that the command extracts.
-echo "signoff: signoff run signoff/acq.toml"
-# Set RECORD=1 to write the run's figures to runs/signoff.csv.
-signoff run signoff/acq.toml -j "${JOBS:-8}" ${RECORD:+--record} --out $out > $logs/signoff.log 2>&1 &
-signoff_pid=$!
+# Run the sign-off command on both revisions in the background
+# The own checks below need only the layouts, and the clock reports wait for the
+# parasitics that the command extracts. Set RECORD=1 to write the figures to
+# runs/signoff.csv.
+declare -A signoff_pid
+for revision in $revisions; do
+  echo "signoff: signoff run ${configuration[$revision]}"
+  signoff run ${configuration[$revision]} -j "$jobs" ${RECORD:+--record} --out ${command_out[$revision]} \
+    > $logs/signoff_$revision.log 2>&1 &
+  signoff_pid[$revision]=$!
+done
 
-# Own checks on the final layout
-echo "signoff: scan shift through every chain"
-python3 scripts/scan_shift.py $results/6_final.v --work $logs/scan_shift > $logs/scan_shift.log 2>&1
+# Own checks on each final layout
+for revision in $revisions; do
+  final=${results[$revision]}
+  echo "signoff: scan shift through every chain, $revision"
+  python3 scripts/scan_shift.py $final/6_final.v --work $logs/scan_shift_$revision > $logs/scan_shift_$revision.log 2>&1
+  status=$?
+  tail -n 5 $logs/scan_shift_$revision.log
+  record scan_shift_$revision $status
+
+  echo "signoff: four-state reset simulation, $revision"
+  python3 scripts/four_state.py $final/6_final.v --work $logs/four_state_$revision > $logs/four_state_$revision.log 2>&1
+  status=$?
+  tail -n 5 $logs/four_state_$revision.log
+  record four_state_$revision $status
+
+  echo "signoff: floorplan and scan on the final database, $revision"
+  make place-check-final FINAL=$final > $logs/floorplan_$revision.log 2>&1
+  status=$?
+  tail -n 30 $logs/floorplan_$revision.log
+  record floorplan_$revision $status
+
+  echo "signoff: TopMetal2, $revision"
+  $PYTHON_EXE scripts/check_topmetal2.py $final/6_final.gds > $logs/topmetal2_$revision.log 2>&1
+  status=$?
+  cat $logs/topmetal2_$revision.log
+  record topmetal2_$revision $status
+done
+
+# Count the ECO's cells and compare its frozen layout with the base
+echo "signoff: ECO cell count and frozen layout"
+openroad -python -exit -no_init scripts/eco_count.py ${results[base]}/6_final.odb ${results[120]}/6_final.odb \
+  > $logs/eco_count.log 2>&1
 status=$?
-tail -n 5 $logs/scan_shift.log
-record scan_shift $status
+grep '^eco_count' $logs/eco_count.log
+record eco_count $status
 
-echo "signoff: four-state reset simulation"
-python3 scripts/four_state.py $results/6_final.v --work $logs/four_state > $logs/four_state.log 2>&1
-status=$?
-tail -n 5 $logs/four_state.log
-record four_state $status
-
-echo "signoff: floorplan and scan on the final database"
-make place-check-final > $logs/floorplan.log 2>&1
-status=$?
-tail -n 30 $logs/floorplan.log
-record floorplan $status
-
-echo "signoff: TopMetal2"
-$PYTHON_EXE scripts/check_topmetal2.py $results/6_final.gds > $logs/topmetal2.log 2>&1
-status=$?
-cat $logs/topmetal2.log
-record topmetal2 $status
-
-echo "signoff: waiting for the sign-off command"
-wait $signoff_pid
-status=$?
-tail -n 60 $logs/signoff.log
-line=$(tail -n 1 $logs/signoff.log | cut -d " " -f 1-2)
-[ "$status" -eq 0 ] && [ "$line" = "SIGNOFF PASS" ]
-record signoff $?
+# Wait for the command
+for revision in $revisions; do
+  echo "signoff: waiting for signoff run ${configuration[$revision]}"
+  wait ${signoff_pid[$revision]}
+  status=$?
+  tail -n 60 $logs/signoff_$revision.log
+  line=$(tail -n 1 $logs/signoff_$revision.log | cut -d " " -f 1-2)
+  [ "$status" -eq 0 ] && [ "$line" = "SIGNOFF PASS" ]
+  record signoff_$revision $?
+done
 
 # Read the parasitics that the command extracted at each corner
 declare -A corner_spef=([slow]=slow_1p08V_125C [typical]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
-for corner in slow typical fast; do
-  echo "signoff: clock insertion and skew, $corner corner"
-  spef=$out/parasitics/${corner_spef[$corner]}.spef
-  CORNER=$corner ODB=$results/6_final.odb SDC=constraints/acq_func.sdc SPEF=$spef \
-    openroad -exit -no_init scripts/clock_report.tcl > $logs/clock_$corner.log 2>&1
-  status=$?
-  grep -v '^\[' $logs/clock_$corner.log | tail -n 20
-  record clock_$corner $status
+for revision in $revisions; do
+  for corner in slow typical fast; do
+    echo "signoff: clock insertion and skew, $revision, $corner corner"
+    spef=${command_out[$revision]}/parasitics/${corner_spef[$corner]}.spef
+    CORNER=$corner ODB=${results[$revision]}/6_final.odb SDC=${func_sdc[$revision]} SPEF=$spef \
+      openroad -exit -no_init scripts/clock_report.tcl > $logs/clock_${revision}_$corner.log 2>&1
+    status=$?
+    grep -v '^\[' $logs/clock_${revision}_$corner.log | tail -n 20
+    record clock_${revision}_$corner $status
+  done
 done
 
 if [ -n "$failures" ]; then

@@ -2,7 +2,7 @@
 
 # Write one corner's timing model a session, so that no corner's delays leak into
 # another's view:
-#   CORNER=slow RESULTS=... OUT=... openroad -exit -no_init scripts/views.tcl
+#   CORNER=slow PERIOD=8.6806 RESULTS=... SPEF=... OUT=... openroad -exit -no_init scripts/views.tcl
 set corner $::env(CORNER)
 set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -17,13 +17,15 @@ read_liberty $platform_lib/$cell_lib.lib
 read_liberty $sram_lib/${sram}_$sram_corner.lib
 read_db $::env(RESULTS)/6_final.odb
 
-# Drop the port drivers after reading the constraints, since a timing model would
-# otherwise count the clock pin's driver into every arc.
-set ::clock_tree_built 1
-read_sdc $::env(RESULTS)/6_final.sdc
-set_drive 0 [all_inputs]
+# Give the view the clocks and the func mode alone
+# Port drivers, loads, budgets and the 5% on-chip variation belong to the chip's own
+# timing of the view, so they are left out here.
+create_clock -name clk -period $::env(PERIOD) [get_ports clk]
+create_clock -name tb_clk -period 100.0 [get_ports tb_clk]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS)/6_final.spef
+read_spef $::env(SPEF)
 
 puts "views: timing model at the $corner corner"
 write_timing_model -library_name acq_$corner $::env(OUT)/acq_$corner.lib
