@@ -12,9 +12,10 @@ behaviour, and the specification gives the plan of the block.
 Outline and pins
 ----------------
 
-In the current layout the die is 1,954.07 um wide and 3,114.515 um tall. The
-specification sets the final outline at RTL freeze from the measured cell
-area, and the pins keep the edges and layers given here. The SRAM field fills
+The die is 1,954.07 um wide and 3,114.515 um tall, fixed at RTL freeze from
+the measured cell area. Both revisions have the same outline, pins, SRAM
+places and power grid, since the 120 MHz revision is a timing ECO on the base
+layout. The SRAM field fills
 the north-east of the block above y = 1,051 um, and the logic sits in a strip
 along the west edge and a band along the south edge. All signal pins are on
 the west and south edges.
@@ -46,7 +47,7 @@ Clocks and resets
    ==========  =====================  ================  ==========
    Clock       Base revision          120 MHz revision  Scan shift
    ==========  =====================  ================  ==========
-   ``clk``     8.6806 ns (115.2 MHz)  8.333 ns          40 ns
+   ``clk``     8.6806 ns (115.2 MHz)  8.3333 ns         40 ns
    ``tb_clk``  100 ns (10 MHz)        100 ns            40 ns
    ==========  =====================  ================  ==========
 
@@ -92,17 +93,18 @@ at the block's pin. The block's outputs do not change before that edge.
    ====================================  =====  =====================  =================
    Ports                                 Mode   Clock                  Input and output
    ====================================  =====  =====================  =================
-   ``smp_*``                             func   ``clk`` at the pin     65% each way
-   ``rpt_*``                             func   ``clk`` at the pin     45% each way
+   ``smp_*``                             both   ``clk`` at the pin     65% each way
+   ``rpt_*``                             both   ``clk`` at the pin     45% each way
    ``scan_in[6:0]``, ``scan_out[6:0]``   shift  ``clk`` at the pin     40% each way
    ``scan_in[7]``, ``scan_out[7]``       shift  ``tb_clk`` at the pin  40% each way
    ====================================  =====  =====================  =================
 
-The scan ports keep 40% of their chain clock's period in func mode too,
-because a scan flop checks setup on its scan input whatever ``scan_en``
-holds. Likewise the sample and report ports keep their shares of the shift
-period in shift mode. In the mode where a port is not used, its budget is
-counted from the mean clock arrival at its registers instead of the pin.
+The sample and report ports keep their shares of the shift period in shift
+mode, at the pin as in func mode. The scan ports keep 40% of their chain
+clock's period in func mode too, because a scan flop checks setup on its scan
+input whatever ``scan_en`` holds. There they are counted from the mean clock
+arrival at their registers instead of the pin, since no budget at the pin
+binds them in func mode.
 
 The budgets assume that a ``sg13g2_buf_4`` drives each input and that each
 output sees 20 fF. With a weaker driver or a heavier load, time the port
@@ -112,15 +114,14 @@ The registers on the sample and report ports hang on a short clock tree of
 their own from the ``clk`` pin, so that the insertion delay leaves room in
 their share.
 
-In shift mode the report outputs pass through delay cells, so that they
-change no earlier than the mean clock arrival at the block's registers, as the
-shift-mode budget asks. ``smp_ready`` has no such cells, because its func
-budget leaves no room for them, and it can change up to 0.97 ns before that
-arrival at the slow corner while the chains shift. The scan inputs likewise
-pass through delay cells ahead of each chain's first register, so that a scan
-input held until the clock edge at the pin meets hold.
+The scan inputs pass through delay cells ahead of each chain's first
+register, so that a scan input held until the clock edge at the pin meets
+hold in shift mode.
 
-.. table:: Clock arrival on the final layout (ECO-3), slow corner, extracted
+The 120 MHz revision keeps every share. Its ECO resizes cells on data paths
+only, so the clock arrivals below hold for both revisions.
+
+.. table:: Clock arrival on the final layout (signoff-9), slow corner, extracted
 
    ========================  ===================================================
    Pins                      Clock arrival
@@ -129,8 +130,38 @@ input held until the clock edge at the pin meets hold.
    rest of the ``clk`` tree  mean 2.40 ns, 0.62 ns to 3.03 ns
    SRAM clock pins           1.28 ns to 1.58 ns, 0.72 ns to 0.75 ns ahead of
                              their street's registers on average
-   ``tb_clk`` registers      0.59 ns to 0.61 ns
+   ``tb_clk`` registers      0.58 ns to 0.61 ns
    ========================  ===================================================
+
+Views
+-----
+
+``make views`` writes the hand-off views of each revision, the base to
+``build/handoff/base_eco`` and the 120 MHz revision to
+``build/handoff/base_120``.
+
+.. table:: Hand-off views of each revision
+
+   ====================================  =====================================================
+   File                                  Contents
+   ====================================  =====================================================
+   ``acq.gds``                           the final layout
+   ``acq.lef``                           abstract view, with every layer used blocked over the
+                                         outline
+   ``acq.v``                             the final netlist, with the scan chains
+   ``acq_slow.lib`` and the others       timing view at the slow, typical and fast corners
+   ``acq_slow.spef`` and the others      parasitics at each corner, extracted as sign-off does
+   ``acq_func.sdc``, ``acq_shift.sdc``   the block's constraints in each mode (the 120 MHz
+                                         revision adds ``acq_func_120.sdc``)
+   ====================================  =====================================================
+
+Each timing view is written in a session that has loaded its own corner alone,
+with ideal clocks at the pins, no port drivers or loads, func mode held by
+``scan_en`` and ``test_mode`` at 0, and no on-chip variation. Apply your own
+drivers, loads and derates when you time the chip. ``scripts/check_views.tcl``
+reads each view back and compares the clock-to-output times of four outputs
+with the flat timing of the layout at that corner, and ``make views`` stops if
+they differ by more than 0.02 ns.
 
 Supply and power grid
 ---------------------

@@ -125,14 +125,14 @@ route-1::
 
 .. table:: Global route, 3 congestion iterations, by run
 
-   ======  ==========================================================  ========  ========  ========
-   Run     Placement and tree                                          Metal2    Metal4    Total
-   ======  ==========================================================  ========  ========  ========
-   route-1 grt-4 floorplan                                             2,549     9,264     16,930
-   grt-5   128 um streets, mouth buffers on nets to several streets    181       3,967     4,148
-   grt-6   as grt-5, a clock tap for each zone                         211       2,755     2,966
-   grt-7   mouth buffers on every street net, foot buffers, taps       0         0         0
-   ======  ==========================================================  ========  ========  ========
+   =======  ==========================================================  ========  ========  ========
+   Run      Placement and tree                                          Metal2    Metal4    Total
+   =======  ==========================================================  ========  ========  ========
+   route-1  grt-4 floorplan                                             2,549     9,264     16,930
+   grt-5    128 um streets, mouth buffers on nets to several streets    181       3,967     4,148
+   grt-6    as grt-5, a clock tap for each zone                         211       2,755     2,966
+   grt-7    mouth buffers on every street net, foot buffers, taps       0         0         0
+   =======  ==========================================================  ========  ========  ========
 
 The zone trees also shortened the clock. After the tree, the streets' mean
 insertion is 2.5 to 2.8 ns at the slow corner, against 3.2 to 3.4 ns with

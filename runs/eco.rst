@@ -124,7 +124,9 @@ output from the mean arrival. Each delay cell gives 0.075 ns of hold at the
 fast corner and takes 0.218 ns of func setup at the slow corner, so the ten
 cells that hold needs would take 2.2 ns of its 1.4 ns of func setup slack.
 By this count both checks can be met together only with a clock tree whose
-mean insertion delay is well below today's 2.3 ns.
+mean insertion delay is well below today's 2.3 ns. The limits then gave these
+ports pin timing in shift mode too, which closed the miss without delay cells
+(record "Pin timing of the functional ports in shift mode").
 
 The report outputs' delay cells take their func setup slack at the slow
 corner down to about 0.3 ns. The 120 MHz ECO shortens their budget by about

@@ -11,31 +11,34 @@ detailed placement.
 
 .. table:: Flow runs
 
-   ==========  =====  ========  ============  ======  ======  =====  ========  =======  =============
-   Run         LANES  Commit    Stage         WNS     TNS     Hold   Overflow  DRC      Area (um2)
-   ==========  =====  ========  ============  ======  ======  =====  ========  =======  =============
-   place-1     8      9243491   placement     -0.09   -0.09   -0.75  0.0997    --       835,502
-   place-1-l4  4      9243491   placement     0.00    0.00    -0.75  --        --       815,854
-   place-2     8      see text  placement     -33.23  -65.73  -0.70  --        --       840,267
-   place-3     8      a02b732   placement     +0.11   0.00    -0.70  0.0993    --       840,198
-   cts-1       8      492bd03   clock tree    -2.07   --      --     --        --       --
-   cts-4       8      b387658   clock tree    +0.08   0.00    +0.03  --        --       --
-   grt-1       8      b387658   global route  --      --      --     23,780    --       --
-   grt-2       8      f441293   global route  --      --      --     38,722    --       --
-   grt-3       8      see text  global route  --      --      --     23,262    --       --
-   grt-4       8      531ae62   global route  --      --      --     20,444    --       --
-   route-1     8      3c0fc99   detailed      --      --      --     16,930    see text --
-   grt-5       8      see text  global route  --      --      --     4,148     --       --
-   grt-6       8      see text  global route  --      --      --     2,966     --       --
-   cts-5       8      9133453   clock tree    +0.05   0.00    +0.03  --        --       --
-   grt-7       8      9133453   global route  --      --      --     0         --       --
-   route-2     8      9133453   signoff-1     +0.30   0.00    -0.12  0         0        see text
-   route-3     8      67c7330   signoff-2     -1.35   -17.58  -0.04  0         0        see text
-   route-4     8      2b412df   signoff-3     +0.22   0.00    +0.04  0         0        994,576
-   eco-1       8      7dcc4ec   signoff-4     +0.06   0.00    +0.04  0         0        see text
-   eco-2       8      7ebc499   signoff-5     +0.06   0.00    +0.04  0         0        see text
-   eco-3       8      0963208   signoff-6     +0.22   0.00    +0.04  0         0        1,001,598
-   ==========  =====  ========  ============  ======  ======  =====  ========  =======  =============
+   ==========  =====  ========  ============  ======  ======  =====  ========  ========  =============
+   Run         LANES  Commit    Stage         WNS     TNS     Hold   Overflow  DRC       Area (um2)
+   ==========  =====  ========  ============  ======  ======  =====  ========  ========  =============
+   place-1     8      9243491   placement     -0.09   -0.09   -0.75  0.0997    --        835,502
+   place-1-l4  4      9243491   placement     0.00    0.00    -0.75  --        --        815,854
+   place-2     8      see text  placement     -33.23  -65.73  -0.70  --        --        840,267
+   place-3     8      a02b732   placement     +0.11   0.00    -0.70  0.0993    --        840,198
+   cts-1       8      492bd03   clock tree    -2.07   --      --     --        --        --
+   cts-4       8      b387658   clock tree    +0.08   0.00    +0.03  --        --        --
+   grt-1       8      b387658   global route  --      --      --     23,780    --        --
+   grt-2       8      f441293   global route  --      --      --     38,722    --        --
+   grt-3       8      see text  global route  --      --      --     23,262    --        --
+   grt-4       8      531ae62   global route  --      --      --     20,444    --        --
+   route-1     8      3c0fc99   detailed      --      --      --     16,930    see text  --
+   grt-5       8      see text  global route  --      --      --     4,148     --        --
+   grt-6       8      see text  global route  --      --      --     2,966     --        --
+   cts-5       8      9133453   clock tree    +0.05   0.00    +0.03  --        --        --
+   grt-7       8      9133453   global route  --      --      --     0         --        --
+   route-2     8      9133453   signoff-1     +0.30   0.00    -0.12  0         0         see text
+   route-3     8      67c7330   signoff-2     -1.35   -17.58  -0.04  0         0         see text
+   route-4     8      2b412df   signoff-3     +0.22   0.00    +0.04  0         0         994,576
+   eco-1       8      7dcc4ec   signoff-4     +0.06   0.00    +0.04  0         0         see text
+   eco-2       8      7ebc499   signoff-5     +0.06   0.00    +0.04  0         0         see text
+   eco-3       8      0963208   signoff-6     +0.22   0.00    +0.04  0         0         1,001,598
+   eco-4       8      70243aa   signoff-8     +0.22   0.00    +0.04  0         0         995,670
+   base        8      2c17c84   signoff-9     +0.22   0.00    +0.04  0         0         995,670
+   eco-120-1   8      c7fb8c4   signoff-10    +0.05   0.00    +0.04  0         0         995,690
+   ==========  =====  ========  ============  ======  ======  =====  ========  ========  =============
 
 The global route overflows of grt-1 to grt-4 are after two congestion
 iterations, those of route-1 and grt-5 to grt-7 after three. grt-5 and grt-6
@@ -59,6 +62,14 @@ and pin ECO on the routed database" gives shift mode.
 cts-1 is the first tree before the port tap, timed on the path to
 ``smp_ready`` alone.
 
+Eco-4 is the hold and pin ECO without the report outputs' delay cells, on
+route-4's database. Its first sign-off run, signoff-7, failed only on the
+pending row that no longer matched a failure and on the record of ECO-3's
+hold figure, and signoff-8 recorded its figures with SIGNOFF PASS. The base
+row is the full ``make signoff`` from a clean clone, which rebuilt route-4
+exactly and gave eco-4 again. Eco-120-1 is the first round of the 120 MHz
+timing ECO on that base, and its row gives the func figures at 8.3333 ns.
+
 The records below explain the runs that decided something.
 
 .. toctree::
@@ -69,3 +80,6 @@ The records below explain the runs that decided something.
    congestion
    signoff
    eco
+   shift_ports
+   reading_120
+   eco_120

@@ -11,63 +11,75 @@ timing ECO takes it to 120 MHz.
 
 ![Layout: SRAM field with four streets in the north-east, logic in the west strip and south band](runs/layout.png)
 
-The picture shows the final database of run ECO-3 (commit 0963208): the 16
-SRAMs (dark blue) in their 2 x 8 field, the street logic (orange) in the
-128 um streets between each facing pair, the detector (purple) and report
-queue (grey) in the west strip, and the front end in the south band (lanes
-green, DFT pink, energy red, window blue, code store cyan). Fill cells are
-drawn grey.
+The picture shows the final database of the base revision (run ECO-4,
+signed off in signoff-9): the 16 SRAMs (dark blue) in their 2 x 8 field, the
+street logic (orange) in the 128 um streets between each facing pair, the
+detector (purple) and report queue (grey) in the west strip, and the front end
+in the south band (lanes green, DFT pink, energy red, window blue, code store
+cyan). Fill cells are drawn grey.
 
 ## Status
 
-The design is routed to GDS, and a scripted ECO on the routed database closes
-shift-mode hold at the scan inputs and the report outputs, the SRAM pin limits
-and the port skew. It is **not signed off**: one output, `smp_ready`, misses
-its shift-mode hold, and it stands in `signoff/pending`. The figures below
-come from run ECO-3 and its sign-off run signoff-6 (commit 0963208), a full
-`make signoff` with every check, unless a row names another run. In that run
-the project's own checks all passed, and `make signoff` failed only because
-the command's verdict was SIGNOFF OPEN rather than SIGNOFF PASS. The records
-"First routed passes and sign-off" and "Hold and pin ECO on the routed
-database" give the runs before it.
+The base revision is **signed off** at 115.2 MHz. Run signoff-9, a full
+`make signoff` from a clean clone at commit 2c17c84, gave SIGNOFF PASS, and
+the project's own checks passed. Its figures below come from that run unless
+a row names another. The 120 MHz revision is a timing ECO on the frozen base
+database. Its first round (run ECO-120-1, scripts of commit c7fb8c4) met
+every check of `signoff/acq_eco.toml` in signoff-10 except the record, which
+had no row yet, and signoff-11 recorded it with SIGNOFF PASS. Both ran on the
+working build, whose base database equals the clean run's. The 120 MHz
+revision is not yet signed off by a `make signoff` of both revisions from a
+clean checkout, and release 1.0 has not been made.
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Sustained throughput | at most 16 cycles a sample | 16 | bench workload, signoff-6 |
-| Setup, func | 8.6806 ns met at every corner | +0.221 ns at slow, +0.293 ns at the outputs, TNS 0 | signoff-6 |
-| Hold, func | met at every corner | +0.108, +0.078, +0.039 ns at slow, typical, fast | signoff-6 |
-| Setup, shift | 40 ns met | +1.224 ns at slow | signoff-6 |
-| Hold, shift | met | registers +0.108 ns; output hold -0.965 ns at `smp_ready` alone (1 of 74 outputs) | signoff-6 |
-| Port registers' clock, slow | by 1.9 ns | 1.30 ns at the latest | clock report, signoff-6 |
-| Bank clock lead, slow | about 0.8 ns | 0.73, 0.74, 0.75, 0.72 ns by street | clock report, signoff-6 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst SRAM pin slew 0.498 ns of 0.595 ns, SRAM load 51.9 fF of 64 fF | signoff-6 |
-| Starting utilization | 52% | 52.0% | place-3 |
-| Outline | about 1.6:1, fixed at RTL freeze | 1954.07 x 3114.515 um (1.59:1, 6.09 mm2) | ECO-3 |
-| Standard cells | about 30,000 placed (estimate) | 55,918 final, fill aside | ECO-3 |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | signoff-6 routing |
-| Global route overflow | none | 0 | route-4 |
-| Router violations, antennas | none | 0, 0 | signoff-6 |
-| LVS | clean | 10 of 10 items pass | signoff-6 |
-| DRC (KLayout decks) | clean | no marker from 590 rules of the main decks | signoff-6 |
-| Static IR drop, slow | 3% per rail, base 2.85% | VDD 1.32 mV (0.12%), VSS 0.72 mV (0.07%), at 54.8 mW | signoff-6 |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff-6 |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | signoff-6 |
-| Scan shift, four-state reset, floorplan, TopMetal2 | pass | pass on the final layout | signoff-6 |
-| 120 MHz | by ECO | not started | |
+| Target | Specification | Base, 115.2 MHz | 120 MHz revision | Runs |
+| --- | --- | --- | --- | --- |
+| Sustained throughput | at most 16 cycles a sample | 16 | 16 | bench workload |
+| Setup, func | met at every corner | +0.219 ns at slow, TNS 0 | +0.050 ns at slow at 8.3333 ns, TNS 0 | signoff-9, signoff-11 |
+| Hold, func | met at every corner | +0.108, +0.078, +0.039 ns at slow, typical, fast | +0.107, +0.078, +0.039 ns | signoff-9, signoff-11 |
+| Setup, shift | 40 ns met | +1.269 ns at slow | +1.269 ns at slow | signoff-9, signoff-11 |
+| Hold, shift | met | +0.108 ns at slow, +0.039 ns at fast; output hold +1.209 ns | +0.108 ns at slow, +0.039 ns at fast; output hold +1.209 ns | signoff-9, signoff-11 |
+| Port registers' clock, slow | by 1.9 ns | 1.30 ns at the latest | 1.30 ns at the latest | clock reports, signoff-9 and ECO-120-1 |
+| Bank clock lead, slow | about 0.8 ns | 0.73, 0.74, 0.75, 0.72 ns by street | 0.73, 0.74, 0.75, 0.72 ns | clock reports, signoff-9 and ECO-120-1 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst SRAM pin slew 0.498 ns of 0.595 ns, SRAM load 51.9 fF of 64 fF | met, the same worst pins | signoff-9, signoff-11 |
+| Port skew | 0.5 ns | 0.430 ns | 0.429 ns | signoff-9, signoff-11 |
+| Starting utilization | 52% | 52.0% | frozen | place-3 |
+| Outline | fixed at RTL freeze, at most 6,086,000 um2 | 1954.07 x 3114.515 um (6,085,980 um2) | the same, compared by `scripts/eco_count.py` | signoff-9, signoff-11 |
+| Standard cells | about 30,000 placed (estimate) | 55,509 final, fill aside | 55,509, 7 of them resized | signoff-9, ECO-120-1 |
+| ECO share | at most 4% added, resized or moved | | 7 cells (0.013%) by `scripts/eco_count.py`, 0.018% by the command's formula | ECO-120-1 |
+| Router violations, antennas | none | 0, 0 | 0, 0 | signoff-9, signoff-11 |
+| LVS | clean | 10 of 10 items pass | 10 of 10 items pass | signoff-9, signoff-11 |
+| DRC (KLayout decks) | clean | no marker from 590 rules of the main decks | no marker | signoff-9, signoff-11 |
+| Static IR drop, slow | 3% per rail, base 2.85% | VDD 1.32 mV (0.12%), VSS 0.72 mV (0.07%), at 54.8 mW | VDD 1.38 mV (0.13%), VSS 0.74 mV (0.07%), at 57.1 mW | signoff-9, signoff-11 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | signoff-9, signoff-11 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | signoff-9, signoff-11 |
+| Scan shift, four-state reset, floorplan, TopMetal2, feed points, clock reports | pass | pass on the final layout | pass, with the ECO count and the frozen outline, pins, SRAMs and grid | signoff-9, own checks on ECO-120-1 |
 
 DRC runs the kit's main decks (front end, back end, wells) without its extra
-rules, which `[decks] extra_rules = false` in `signoff/acq.toml` leaves out,
-as a release run of a block of this size does. Two tiles of the extra rules
-ran for over 100 minutes without a result on route-3, and the density rules
-are not run, since the block has no metal fill of its own.
+rules, which `[decks] extra_rules = false` in `signoff/acq.common.toml` leaves
+out, as a release run of a block of this size does. Two tiles of the extra
+rules ran for over 100 minutes without a result on route-3, and the density
+rules are not run, since the block has no metal fill of its own.
 
-## RTL freeze and outline
+## Freeze
 
 The RTL is frozen at commit 3206ac9, the last commit that changed `rtl/`.
-Later RTL changes need a reason from a report, a review or a failing test.
 The die outline is fixed at 1954.07 x 3114.515 um (1.59:1, 6.09 mm2), with a
 core of 10.08, 11.34 to 1944.0, 3103.38 um, the outline that 52% starting
 utilization gave. `flow/config.mk` sets it as `DIE_AREA` and `CORE_AREA`.
+
+The base revision is frozen at commit 2c17c84, which signoff-9 signed off.
+Its RTL, constraints (`constraints/acq_func.sdc`, `constraints/acq_shift.sdc`)
+and flow scripts (`flow/`, apart from `flow/eco_120.tcl`) build the base
+database, and later commits leave them as they are. `make layout` rebuilds the
+base into the variant `base_eco`, and the 120 MHz revision starts from its
+final netlist and database:
+
+* `build/flow/results/ihp-sg13g2/acq/base_eco/6_final.v`
+* `build/flow/results/ihp-sg13g2/acq/base_eco/6_final.odb`
+
+The run signoff-9 rebuilt route-4's database exactly (the same 55,434 cells in
+the same places, counted by `scripts/eco_count.py`), and the hold and pin ECO
+on it gave ECO-4.
 
 ## Closed and open
 
@@ -75,55 +87,62 @@ Closed:
 
 * Specification, interface specification, review table and integration notes
   (`doc/`).
-* Bit-exact reference model and twelve generated cases (`model/`, `tests/cases/`).
+* Bit-exact reference model and thirteen generated cases (`model/`,
+  `tests/cases/`).
 * RTL of every unit at full size (`rtl/`), frozen, and the self-checking
-  testbench (`tb/`) with eleven runs. CI runs the bench, coverage and mutants.
+  testbench (`tb/`) with twelve runs. CI runs the bench, coverage and mutants,
+  and the bench at the 120 MHz period.
 * Constraints for both modes, the floorplan with placement regions, power
-  grid, scan replacement and stitching, and placement with two-corner repair.
-* Global routing without overflow: 128 um streets, a buffer at each street's
-  mouth and at the foot of the west strip on every net that would cross the
-  banks, and one clock tap for each zone (record "Congestion at global route").
-* The clock trees: a tap and a tree for each zone, the bank clock taps at the
-  street mouths, and a tree of their own from the clock pin for the port
-  registers and the report queue, listed under `[[timing.offset]]`.
-* The shift-mode bound on `rst_n` and `tb_rst_n` (8 ns, set_max_delay): met,
-  and the constrained check passes in both modes (signoff-6).
-* Antenna repair, detailed routing with no violation, fill, GDS, and
-  sign-off runs on three routes (record "First routed passes and sign-off").
-* A scripted ECO on the routed database (`flow/eco_budget.tcl`,
+  grid, scan replacement and stitching, placement with two-corner repair, the
+  clock trees with their zone taps, global and detailed routing without
+  violation (records "Congestion at global route" and "First routed passes
+  and sign-off").
+* The hold and pin ECO on the routed database (`flow/eco_budget.tcl`,
   `flow/eco.tcl`), which `make layout` runs after the flow. It adds delay cells
-  for shift-mode hold at the 8 scan inputs and 65 report outputs, buffers the
-  SRAM pins and the flop outputs near their limits, clocks one early scan chain
-  end later, and routes the touched nets again (record "Hold and pin ECO on
-  the routed database").
-* DRC with the kit's main decks, and LVS, on the ECO's GDS.
-* The project's own checks: scan shift through all 8 chains and the
-  four-state reset simulation on the final netlist, the floorplan and scan
-  check on the final database, clock insertion and skew by group and corner,
-  the TopMetal2 check, and the feed points. Each was seen to fail on a broken
-  input.
+  for shift-mode hold at the 8 scan inputs, buffers the SRAM pins and the flop
+  outputs near their limits, and clocks one early scan chain end later
+  (record "Hold and pin ECO on the routed database").
+* Shift-mode timing of the sample and report ports at the clock pin, as the
+  locked limits now set it, which closed the last failure of the base without
+  delay cells (record "Pin timing of the functional ports in shift mode").
+* The base's sign-off: SIGNOFF PASS in signoff-9, with `signoff/pending` empty,
+  and the project's own checks on the final layout. Each own check was seen to
+  fail on a broken input.
+* The reading of the base at 120 MHz before the freeze: 2 failing endpoints
+  with 54 cells on their worst paths, so no change to the base was needed
+  (record "The base layout read at 120 MHz").
+* Review finding F2. The canceller overlaps passes by 2,079 samples and
+  accepts start times 16 and above from every later pass and B - 2,064 and
+  below from every pass that another follows. Every saturated run of up to 31
+  start times is then reported exactly once at its middle. The model tests
+  place every run length at every offset across a seam, and the bench run
+  `seam_runs` runs eight of those placements on the RTL.
 
-Open (each with its figure in `signoff/pending`):
+Open:
 
-* In shift mode `smp_ready` misses output hold by 0.965 ns at the slow corner and 0.512 ns at the fast corner. Shift mode
-  counts it from the mean clock arrival, since only the locked limits may set
-  pin timing, while its func pin budget puts its register about 1.7 ns ahead
-  of the mean. The delay that shift hold needs at the fast corner would take
-  more than its func setup slack at the slow corner.
+* A `make signoff` of both revisions from a clean checkout, the `--release`
+  runs on both configurations, and release 1.0. The 120 MHz figures come from
+  signoff-10 and signoff-11 on the working build.
 
 Also open:
 
-* Two mutants survive: lost resets on `u_detect.threshold_valid` and
-  `g_street[0].u_street.access_valid`. The clock runs during every legal
-  reset and flushes both, and no legal port-level test exposes them.
-* A saturated run at the seam between passes can be lost or reported off its
-  middle (review finding F2).
+* Two mutants survive, lost resets on `u_detect.threshold_valid` and
+  `g_street[0].u_street.access_valid`. No legal stimulus at the ports tells
+  them from the design. Each bit is loaded from a register that `rst_n` clears
+  at the assertion (`product_valid` and `request_valid`), so it is 0 after the
+  first `clk` edge within a reset. The interface specification requires the
+  clock to run during a reset, which lasts at least 4 `clk` cycles, and the
+  reset synchronizer holds the internal reset for at least 5 edges (4 in test
+  mode, where the reset comes straight from the pin). Every register that the
+  two bits feed (`decision_valid`, `decision_report`, the history registers
+  behind the gate that `threshold_valid` enables, and `capture_valid`) has an
+  asynchronous reset and is held in reset over those edges. After the
+  shortest legal reset the mutant's state therefore equals the design's. Only
+  a reset with the clock stopped would tell them apart, and the interface
+  specification does not allow one.
 * The final count is far above the 30,000 estimate. The 4-lane build is only
   3.6% smaller and misses the throughput goal, so 8 lanes are kept (record
   "Sizing at first synthesis").
-* The report outputs' delay cells leave them 0.29 ns of func setup slack at
-  the slow corner, which the 120 MHz budget cuts to about 0.1 ns.
-* The 120 MHz ECO has not started.
 
 ## Using the repository
 
@@ -134,10 +153,10 @@ NumPy.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command (CI runs it through `.ci/run`): model tests, case regeneration, bench, coverage and mutants, flow through global placement with the floorplan check, early sign-off |
-| `make signoff` | the full sign-off (`RECORD=1` renews `runs/signoff.csv`): the flow from a clean build to GDS, `signoff run signoff/acq.toml`, and the project's own checks (scan shift, four-state reset, floorplan and scan on the final database, clock insertion and skew at each corner, TopMetal2, feed points) |
-| `make layout` | synthesis to GDS in `build/flow` (stages: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`), then the hold and pin ECO (`make eco`), whose result in the variant `base_eco` is the final layout |
-| `make views` | the hand-off views in `build/handoff`: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC |
+| `make ci` | the test command (CI runs it through `.ci/run`): model tests, case regeneration, bench, coverage and mutants, the bench at 8.3333 ns, flow through global placement with the floorplan check, early sign-off |
+| `make signoff` | the full sign-off of both revisions (`RECORD=1` renews `runs/signoff.csv`): the flow from a clean build to GDS with both ECOs, `signoff run` on `signoff/acq.toml` and `signoff/acq_eco.toml`, and the project's own checks on both layouts (scan shift, four-state reset, floorplan and scan, clock insertion and skew at each corner, TopMetal2, feed points) and the ECO's cell count (`scripts/eco_count.py`) |
+| `make layout` | synthesis to GDS in `build/flow` (stages: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`), then the hold and pin ECO (`make eco`) into the variant `base_eco`, the base's final layout, and the 120 MHz timing ECO (`make eco-120`) into `base_120` |
+| `make views` | the hand-off views of both revisions in `build/handoff/base_eco` and `build/handoff/base_120`: GDS, abstract LEF, Liberty at each corner (each written in a session of its own and checked against the flat timing by `scripts/check_views.tcl`), netlist, SPEF at each corner and the SDC of each mode |
 | `make place-check` | the flow through global placement and the floorplan and scan check |
 | `make scan-shift`, `make four-state` | the gate netlist checks on `NETLIST` (default: the final netlist) |
 | `make picture`, `make picture-final` | the layout pictures in `runs/` of the placed and the final database |
