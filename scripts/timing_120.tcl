@@ -9,8 +9,11 @@ read_liberty $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_db $::env(ODB)
 
-# Read the constraints at 8.3333 ns
+# Read the constraints at 8.3333 ns, or at PERIOD if it is set
 set ::acq_clk_period 8.3333
+if { [info exists ::env(PERIOD)] } {
+  set ::acq_clk_period $::env(PERIOD)
+}
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 switch $mode {
