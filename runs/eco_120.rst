@@ -125,7 +125,9 @@ round's layout: scan shift through all 8 chains, the four-state reset
 simulation, the floorplan and scan check, the TopMetal2 check, the feed
 points, and the clock reports at three corners.
 
-Not done yet: a ``make signoff`` of both revisions from a clean checkout, and
-the ``--release`` runs that release 1.0 needs. Signoff-10 and signoff-11 ran
+On the same build, ``signoff run --release`` passed on both configurations
+(runs release-base and release-120, SIGNOFF PASS). Not done yet: a ``make
+signoff`` of both revisions from a clean checkout, which release 1.0 needs
+before its ``--release`` runs count. Signoff-10 and signoff-11 ran
 on the working build, whose base database equals the one that signoff-9
 rebuilt from a clean clone.

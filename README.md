@@ -29,7 +29,9 @@ every check of `signoff/acq_eco.toml` in signoff-10 except the record, which
 had no row yet, and signoff-11 recorded it with SIGNOFF PASS. Both ran on the
 working build, whose base database equals the clean run's. The 120 MHz
 revision is not yet signed off by a `make signoff` of both revisions from a
-clean checkout, and release 1.0 has not been made.
+clean checkout, and release 1.0 has not been made. On the same working build,
+`signoff run --release` passed on both configurations (runs release-base and
+release-120, SIGNOFF PASS).
 
 | Target | Specification | Base, 115.2 MHz | 120 MHz revision | Runs |
 | --- | --- | --- | --- | --- |
@@ -120,9 +122,9 @@ Closed:
 
 Open:
 
-* A `make signoff` of both revisions from a clean checkout, the `--release`
-  runs on both configurations, and release 1.0. The 120 MHz figures come from
-  signoff-10 and signoff-11 on the working build.
+* A `make signoff` of both revisions from a clean checkout, with the
+  `--release` runs on that build, and release 1.0. The 120 MHz figures come
+  from signoff-10 and signoff-11 on the working build.
 
 Also open:
 
