@@ -127,7 +127,8 @@ place-check-final:
 HANDOFF = build/handoff
 
 # Write each corner's Liberty in a session of its own, and check it against the flat
-# timing of the same layout.
+# timing of the same layout. The abstract LEF then gets each signal pin's antenna
+# values, which write_abstract_lef leaves out.
 views:
 	for revision in base_eco:8.6806 base_120:8.3333; do \
 		period=$${revision#*:}; \
@@ -144,6 +145,7 @@ views:
 			VIEW=model CORNER=$$corner RESULTS=$$results OUT=$$out \
 				sta -no_init -exit scripts/check_views.tcl || exit 1; \
 		done; \
+		openroad -python -exit -no_init scripts/lef_antenna.py $$results/6_final.odb $$out/acq.lef || exit 1; \
 		cp $$results/6_final.gds $$out/acq.gds; \
 		cp $$results/6_final.v $$out/acq.v; \
 		cp constraints/acq_shift.sdc $$out/; \

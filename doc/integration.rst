@@ -147,7 +147,7 @@ Views
    ====================================  =====================================================
    ``acq.gds``                           the final layout
    ``acq.lef``                           abstract view, with every layer used blocked over the
-                                         outline
+                                         outline and antenna values on each signal pin
    ``acq.v``                             the final netlist, with the scan chains
    ``acq_slow.lib`` and the others       timing view at the slow, typical and fast corners
    ``acq_slow.spef`` and the others      parasitics at each corner, extracted as sign-off does
@@ -162,6 +162,18 @@ drivers, loads and derates when you time the chip. ``scripts/check_views.tcl``
 reads each view back and compares the clock-to-output times of four outputs
 with the flat timing of the layout at that corner, and ``make views`` stops if
 they differ by more than 0.02 ns.
+
+The abstract view that OpenROAD writes has no antenna values, so a chip-level
+antenna check would pass a long route into one of the block's inputs however
+small the gate behind it. ``scripts/lef_antenna.py`` therefore adds them to
+each signal pin from the final layout. ``ANTENNAGATEAREA`` is the gate area on
+the pin's net inside the block, ``ANTENNADIFFAREA`` the diffusion area of its
+driver or diodes, and ``ANTENNAPARTIALMETALAREA`` the block's own wire on that
+net by layer. Run your antenna repair with these values. Most inputs reach a
+single gate of 0.11 or 0.18 um2. At the kit's cumulative metal ratio of 200,
+that allows about 22 to 36 um2 of metal on the net, the block's own wire
+included, so a chip route of more than about 70 um into such an input needs a
+diode beside the pin.
 
 Supply and power grid
 ---------------------

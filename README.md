@@ -158,7 +158,7 @@ NumPy.
 | `make ci` | the test command (CI runs it through `.ci/run`): model tests, case regeneration, bench, coverage and mutants, the bench at 8.3333 ns, flow through global placement with the floorplan check, early sign-off |
 | `make signoff` | the full sign-off of both revisions (`RECORD=1` renews `runs/signoff.csv`): the flow from a clean build to GDS with both ECOs, `signoff run` on `signoff/acq.toml` and `signoff/acq_eco.toml`, and the project's own checks on both layouts (scan shift, four-state reset, floorplan and scan, clock insertion and skew at each corner, TopMetal2, feed points) and the ECO's cell count (`scripts/eco_count.py`) |
 | `make layout` | synthesis to GDS in `build/flow` (stages: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`), then the hold and pin ECO (`make eco`) into the variant `base_eco`, the base's final layout, and the 120 MHz timing ECO (`make eco-120`) into `base_120` |
-| `make views` | the hand-off views of both revisions in `build/handoff/base_eco` and `build/handoff/base_120`: GDS, abstract LEF, Liberty at each corner (each written in a session of its own and checked against the flat timing by `scripts/check_views.tcl`), netlist, SPEF at each corner and the SDC of each mode |
+| `make views` | the hand-off views of both revisions in `build/handoff/base_eco` and `build/handoff/base_120`: GDS, abstract LEF with antenna values on each signal pin (`scripts/lef_antenna.py`), Liberty at each corner (each written in a session of its own and checked against the flat timing by `scripts/check_views.tcl`), netlist, SPEF at each corner and the SDC of each mode |
 | `make place-check` | the flow through global placement and the floorplan and scan check |
 | `make scan-shift`, `make four-state` | the gate netlist checks on `NETLIST` (default: the final netlist) |
 | `make picture`, `make picture-final` | the layout pictures in `runs/` of the placed and the final database |
