@@ -38,6 +38,8 @@ detailed placement.
    eco-4       8      70243aa   signoff-8     +0.22   0.00    +0.04  0         0         995,670
    base        8      2c17c84   signoff-9     +0.22   0.00    +0.04  0         0         995,670
    eco-120-1   8      c7fb8c4   signoff-10    +0.05   0.00    +0.04  0         0         995,690
+   base-1.0    8      0db006b   signoff-12    +0.22   0.00    +0.04  0         0         995,670
+   120-1.0     8      0db006b   signoff-12    +0.05   0.00    +0.04  0         0         995,690
    ==========  =====  ========  ============  ======  ======  =====  ========  ========  =============
 
 The global route overflows of grt-1 to grt-4 are after two congestion
@@ -69,6 +71,9 @@ hold figure, and signoff-8 recorded its figures with SIGNOFF PASS. The base
 row is the full ``make signoff`` from a clean clone, which rebuilt route-4
 exactly and gave eco-4 again. Eco-120-1 is the first round of the 120 MHz
 timing ECO on that base, and its row gives the func figures at 8.3333 ns.
+The rows base-1.0 and 120-1.0 are the two revisions of release 1.0, built
+and signed off together by one ``make signoff`` from a clean clone. They
+equal the base and eco-120-1 rows cell for cell.
 
 The records below explain the runs that decided something.
 
@@ -83,3 +88,4 @@ The records below explain the runs that decided something.
    shift_ports
    reading_120
    eco_120
+   release

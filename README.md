@@ -12,49 +12,48 @@ timing ECO takes it to 120 MHz.
 ![Layout: SRAM field with four streets in the north-east, logic in the west strip and south band](runs/layout.png)
 
 The picture shows the final database of the base revision (run ECO-4,
-signed off in signoff-9): the 16 SRAMs (dark blue) in their 2 x 8 field, the
-street logic (orange) in the 128 um streets between each facing pair, the
-detector (purple) and report queue (grey) in the west strip, and the front end
-in the south band (lanes green, DFT pink, energy red, window blue, code store
-cyan). Fill cells are drawn grey.
+signed off in signoff-9 and again in signoff-12): the 16 SRAMs (dark blue)
+in their 2 x 8 field, the street logic (orange) in the 128 um streets between
+each facing pair, the detector (purple) and report queue (grey) in the west
+strip, and the front end in the south band (lanes green, DFT pink, energy red,
+window blue, code store cyan). Fill cells are drawn grey.
 
 ## Status
 
-The base revision is **signed off** at 115.2 MHz. Run signoff-9, a full
-`make signoff` from a clean clone at commit 2c17c84, gave SIGNOFF PASS, and
-the project's own checks passed. Its figures below come from that run unless
-a row names another. The 120 MHz revision is a timing ECO on the frozen base
-database. Its first round (run ECO-120-1, scripts of commit c7fb8c4) met
-every check of `signoff/acq_eco.toml` in signoff-10 except the record, which
-had no row yet, and signoff-11 recorded it with SIGNOFF PASS. Both ran on the
-working build, whose base database equals the clean run's. The 120 MHz
-revision is not yet signed off by a `make signoff` of both revisions from a
-clean checkout, and release 1.0 has not been made. On the same working build,
-`signoff run --release` passed on both configurations (runs release-base and
-release-120, SIGNOFF PASS).
+Release 1.0 is commit 0db006b. Both revisions are **signed off**, the base
+at 115.2 MHz and the timing ECO at 120 MHz. Run signoff-12, a full
+`make signoff` from a clean clone of that commit with an empty home folder,
+rebuilt both layouts and gave SIGNOFF PASS on `signoff/acq.toml` and on
+`signoff/acq_eco.toml`, and the project's own checks passed on both layouts
+(20 of 20). The `signoff run --release` runs on that build, release-1.0-base
+and release-1.0-120, gave SIGNOFF PASS on both configurations. The figures
+below come from signoff-12 unless a row names another run, and the record
+"Release 1.0" in `runs/` gives the run. Later commits change only records,
+documents and the hand-off views' antenna values (`scripts/lef_antenna.py`),
+none of which `make signoff` reads.
 
 | Target | Specification | Base, 115.2 MHz | 120 MHz revision | Runs |
 | --- | --- | --- | --- | --- |
 | Sustained throughput | at most 16 cycles a sample | 16 | 16 | bench workload |
-| Setup, func | met at every corner | +0.219 ns at slow, TNS 0 | +0.050 ns at slow at 8.3333 ns, TNS 0 | signoff-9, signoff-11 |
-| Hold, func | met at every corner | +0.108, +0.078, +0.039 ns at slow, typical, fast | +0.107, +0.078, +0.039 ns | signoff-9, signoff-11 |
-| Setup, shift | 40 ns met | +1.269 ns at slow | +1.269 ns at slow | signoff-9, signoff-11 |
-| Hold, shift | met | +0.108 ns at slow, +0.039 ns at fast; output hold +1.209 ns | +0.108 ns at slow, +0.039 ns at fast; output hold +1.209 ns | signoff-9, signoff-11 |
-| Port registers' clock, slow | by 1.9 ns | 1.30 ns at the latest | 1.30 ns at the latest | clock reports, signoff-9 and ECO-120-1 |
-| Bank clock lead, slow | about 0.8 ns | 0.73, 0.74, 0.75, 0.72 ns by street | 0.73, 0.74, 0.75, 0.72 ns | clock reports, signoff-9 and ECO-120-1 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst SRAM pin slew 0.498 ns of 0.595 ns, SRAM load 51.9 fF of 64 fF | met, the same worst pins | signoff-9, signoff-11 |
-| Port skew | 0.5 ns | 0.430 ns | 0.429 ns | signoff-9, signoff-11 |
+| Setup, func | met at every corner | +0.219 ns at slow, TNS 0 | +0.050 ns at slow at 8.3333 ns, TNS 0 | signoff-12 |
+| Hold, func | met at every corner | +0.108, +0.078, +0.039 ns at slow, typical, fast | +0.107, +0.078, +0.039 ns | signoff-12 |
+| Setup, shift | 40 ns met | +1.269 ns at slow | +1.269 ns at slow | signoff-12 |
+| Hold, shift | met | +0.108 ns at slow, +0.039 ns at fast; output hold +1.209 ns | +0.108 ns at slow, +0.039 ns at fast; output hold +1.209 ns | signoff-12 |
+| Port registers' clock, slow | by 1.9 ns | 1.30 ns at the latest | 1.30 ns at the latest | clock reports, signoff-12 |
+| Bank clock lead, slow | about 0.8 ns | 0.73, 0.74, 0.75, 0.72 ns by street | 0.73, 0.74, 0.75, 0.72 ns | clock reports, signoff-12 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst SRAM pin slew 0.498 ns of 0.595 ns, SRAM load 51.9 fF of 64 fF | met, the same worst pins | signoff-12 |
+| Port skew | 0.5 ns | 0.430 ns | 0.429 ns | signoff-12 |
 | Starting utilization | 52% | 52.0% | frozen | place-3 |
-| Outline | fixed at RTL freeze, at most 6,086,000 um2 | 1954.07 x 3114.515 um (6,085,980 um2) | the same, compared by `scripts/eco_count.py` | signoff-9, signoff-11 |
-| Standard cells | about 30,000 placed (estimate) | 55,509 final, fill aside | 55,509, 7 of them resized | signoff-9, ECO-120-1 |
-| ECO share | at most 4% added, resized or moved | | 7 cells (0.013%) by `scripts/eco_count.py`, 0.018% by the command's formula | ECO-120-1 |
-| Router violations, antennas | none | 0, 0 | 0, 0 | signoff-9, signoff-11 |
-| LVS | clean | 10 of 10 items pass | 10 of 10 items pass | signoff-9, signoff-11 |
-| DRC (KLayout decks) | clean | no marker from 590 rules of the main decks | no marker | signoff-9, signoff-11 |
-| Static IR drop, slow | 3% per rail, base 2.85% | VDD 1.32 mV (0.12%), VSS 0.72 mV (0.07%), at 54.8 mW | VDD 1.38 mV (0.13%), VSS 0.74 mV (0.07%), at 57.1 mW | signoff-9, signoff-11 |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | signoff-9, signoff-11 |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | signoff-9, signoff-11 |
-| Scan shift, four-state reset, floorplan, TopMetal2, feed points, clock reports | pass | pass on the final layout | pass, with the ECO count and the frozen outline, pins, SRAMs and grid | signoff-9, own checks on ECO-120-1 |
+| Outline | fixed at RTL freeze, at most 6,086,000 um2 | 1954.07 x 3114.515 um (6,085,980 um2) | the same, compared by `scripts/eco_count.py` | signoff-12 |
+| Standard cells | about 30,000 placed (estimate) | 55,509 final, fill aside | 55,509, 7 of them resized | signoff-12 |
+| ECO share | at most 4% added, resized or moved | | 7 cells (0.013%) by `scripts/eco_count.py`, 0.018% by the command's formula | signoff-12 |
+| Router violations, antennas | none | 0, 0 | 0, 0 | signoff-12 |
+| LVS | clean | 10 of 10 items pass | 10 of 10 items pass | signoff-12 |
+| DRC (KLayout decks) | clean | no marker from 590 rules of the main decks | no marker | signoff-12 |
+| Static IR drop, slow | 3% per rail, base 2.85% | VDD 1.32 mV (0.12%), VSS 0.72 mV (0.07%), at 54.8 mW | VDD 1.38 mV (0.13%), VSS 0.74 mV (0.07%), at 57.1 mW | signoff-12 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | signoff-12 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | signoff-12 |
+| Scan shift, four-state reset, floorplan, TopMetal2, feed points, clock reports | pass | pass on the final layout | pass, with the ECO count and the frozen outline, pins, SRAMs and grid | signoff-12 |
 
 DRC runs the kit's main decks (front end, back end, wells) without its extra
 rules, which `[decks] extra_rules = false` in `signoff/acq.common.toml` leaves
@@ -119,15 +118,23 @@ Closed:
   start times is then reported exactly once at its middle. The model tests
   place every run length at every offset across a seam, and the bench run
   `seam_runs` runs eight of those placements on the RTL.
+* The 120 MHz timing ECO on the frozen base (`flow/eco_120.tcl`, variant
+  `base_120`). One round of sizing resized 7 cells and moved 3 of them, which
+  is 0.013% of the base's cells against the 4% allowed, and the command proved
+  the result equivalent to the frozen netlist (record "Timing ECO at 120 MHz").
+* The hand-off views of both revisions (`make views`), each corner's Liberty
+  checked against the flat timing, 48 of 48 figures within 2 ps on the release
+  build, and the abstract LEF with each signal pin's antenna values.
+* Release 1.0 at commit 0db006b: a clean `make signoff` of both revisions
+  (signoff-12) and `signoff run --release` on both configurations (record
+  "Release 1.0").
 
 Open:
 
-* A `make signoff` of both revisions from a clean checkout, with the
-  `--release` runs on that build, and release 1.0. The 120 MHz figures come
-  from signoff-10 and signoff-11 on the working build.
-
-Also open:
-
+* Nothing that the specification asks for. The items below are known
+  limits of the verification and of the estimate.
+* DRC has not run the kit's extra rules or its density rules, as the note
+  under the results table explains.
 * Two mutants survive, lost resets on `u_detect.threshold_valid` and
   `g_street[0].u_street.access_valid`. No legal stimulus at the ports tells
   them from the design. Each bit is loaded from a register that `rst_n` clears
