@@ -120,14 +120,14 @@ configuration yet. Run signoff-11 wrote that row with SIGNOFF PASS::
 
 The command counts 339 nets as routed again, against the 18 whose wires the
 script removed. The difference, nets that the detailed router reshaped around
-the touched ones or a different way of counting, was not examined. The project's own checks passed on the
-round's layout: scan shift through all 8 chains, the four-state reset
+the touched ones or a different way of counting, was not examined. The
+project's own checks passed on the round's layout: scan shift through all 8 chains, the four-state reset
 simulation, the floorplan and scan check, the TopMetal2 check, the feed
 points, and the clock reports at three corners.
 
 On the same build, ``signoff run --release`` passed on both configurations
-(runs release-base and release-120, SIGNOFF PASS). Not done yet: a ``make
-signoff`` of both revisions from a clean checkout, which release 1.0 needs
-before its ``--release`` runs count. Signoff-10 and signoff-11 ran
-on the working build, whose base database equals the one that signoff-9
-rebuilt from a clean clone.
+(runs release-base and release-120, SIGNOFF PASS). Signoff-10 and
+signoff-11 ran on the working build, whose base database equals the one that
+signoff-9 rebuilt from a clean clone. The record "Release 1.0" gives the
+clean ``make signoff`` of both revisions (signoff-12), which built this round
+again cell for cell, and the ``--release`` runs on that build.
