@@ -2,8 +2,33 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set lead 0.9
 set tap_cell sg13g2_buf_16
+
+# Trunk buffers
+# Give the buffers between the clock pin and the zone taps the kit's largest size,
+# since they drive wires of up to 2 mm, where the tree's small buffers gave a slew
+# of 1.2 ns at the slow corner. The zones below keep the small sizes.
+set trunk_master [[ord::get_db] findMaster $tap_cell]
+set trunk [list [[$block findBTerm clk] getNet]]
+set trunk_buffers 0
+while { [llength $trunk] > 0 } {
+  set next {}
+  foreach net $trunk {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if { [$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]
+           || [string match clock_tap_* $name] || [string match port_clock_* $name] } {
+        continue
+      }
+      $inst swapMaster $trunk_master
+      incr trunk_buffers
+      lappend next [[$inst findITerm X] getNet]
+    }
+  }
+  set trunk $next
+}
+puts "cts_post: $trunk_buffers trunk buffers sized to $tap_cell"
 
 # Time the built tree
 set_propagated_clock [all_clocks]
@@ -22,31 +47,6 @@ proc late_arrival { pin } {
     $paths finish
   }
   return [expr { $worst * 1e9 }]
-}
-
-# Walk from a register clock pin up to the root, and keep the nets above the last
-# clock gate, since the banks need the free-running clock.
-proc ungated_ancestors { iterm } {
-  set nets {}
-  set net [$iterm getNet]
-  while { $net != "NULL" } {
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" } {
-      lappend nets [list $net "" 0.0]
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if { [string match sg13g2_slgcp_* $master] } {
-      set nets {}
-      set net [[$inst findITerm CLK] getNet]
-      continue
-    }
-    lappend nets [list $net $driver [late_arrival [sta::find_pin [$driver getName /]]]]
-    set input [lindex [lmap it [$inst getITerms] { expr { [$it isInputSignal] ? $it : [continue] } }] 0]
-    set net [$input getNet]
-  }
-  return $nets
 }
 
 # Group the bank pins by street
@@ -81,54 +81,20 @@ foreach street [lsort [dict keys $pins_by_street]] {
   }
   set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
 
-  # Pick the register nearest the mean and walk up its branch
-  set best ""
-  set best_distance 1e9
-  foreach it $registers arrival $arrivals {
-    if { abs($arrival - $mean) < $best_distance } {
-      set best_distance [expr { abs($arrival - $mean) }]
-      set best $it
-    }
-  }
-  set ancestors [ungated_ancestors $best]
-
-  # Take the lowest net that still leaves the lead, whose driver has room for one more
-  # load under the fanout limit of 8, and lies within 700 um of the street's mouth.
+  # Tap the street's own zone net at its mouth
   # The tap sits at the mouth, so that its input comes from the west strip and its
-  # output runs along the street, and neither crosses a bank.
+  # output runs along the street, and neither crosses a bank. The zone tree below the
+  # tap gives the lead. A tap higher up the trunk gave one street 1.4 ns and the others
+  # 0.65 ns once the zone trees were built from small buffers.
   set xs [lmap it $bank_pins { [[$it getInst] getBBox] xMin }]
   set ys [lmap it $bank_pins { lindex [$it getAvgXY] 2 }]
   set x [expr { [tcl::mathfunc::min {*}$xs] - 20 * $dbu }]
   set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
-  set target [expr { $mean - $lead - 0.25 }]
-  set tap ""
-  set tap_arrival 0.0
-  set nearest ""
-  set nearest_distance 1e9
-  foreach entry $ancestors {
-    lassign $entry net driver arrival
-    set loads [expr { [llength [$net getITerms]] - ($driver eq "" ? 0 : 1) }]
-    set distance 0
-    if { $driver ne "" } {
-      lassign [[$driver getInst] getLocation] driver_x driver_y
-      set distance [expr { (abs($driver_x - $x) + abs($driver_y - $y)) / $dbu }]
-    }
-    if { $driver eq "" || $arrival > $target || $loads >= 8 } {
-      continue
-    }
-    if { $distance < 700 } {
-      set tap $net
-      set tap_arrival $arrival
-      break
-    }
-    if { $distance < $nearest_distance } {
-      set nearest_distance $distance
-      set nearest [list $net $arrival]
-    }
+  set tap [$block findNet clock_tap_street_${street}_net]
+  if { $tap == "NULL" } {
+    error "cts_post: no zone tap for street $street"
   }
-  if { $tap eq "" } {
-    lassign $nearest tap tap_arrival
-  }
+  set tap_arrival [late_arrival [sta::find_pin [[$tap getFirstOutput] getName /]]]
 
   # Place the tap buffer at the street's mouth
   set name "bank_clock_tap_$street"
@@ -185,9 +151,9 @@ proc split_by_location { nodes } {
     [split_by_location [lrange $sorted $half end]]]
 }
 
-proc build_tree { sinks prefix { top 8 } } {
+proc build_tree { sinks prefix { top 8 } { cell sg13g2_buf_16 } } {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set master [[ord::get_db] findMaster $cell]
   set nodes $sinks
   set level 0
   while { [llength $nodes] > $top } {
@@ -341,7 +307,8 @@ foreach net [$block getNets] {
   if { [llength $loads] <= 8 } {
     continue
   }
-  foreach it [build_tree $loads "clock_fanout_$split"] {
+  set cell [[[$driver getInst] getMaster] getName]
+  foreach it [build_tree $loads "clock_fanout_$split" 8 $cell] {
     $it disconnect
     $it connect $net
   }

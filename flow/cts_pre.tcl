@@ -74,15 +74,49 @@ dict for {zone loads} $zone_loads {
 }
 
 # Build the trunk, each zone and each gated branch
+# A clock gate with up to 8 registers drives them through one small buffer among them.
+# The tree builder would add a root and two branch buffers for that single leaf, and
+# the gate alone gave a slew of 1 ns at the slow corner.
 set clock_nets [concat [list [$clock_net getName]] $::clock_tap_nets]
+set leaf_master [[ord::get_db] findMaster $::env(CTS_SINK_BUF)]
+set leaves 0
 foreach inst [$block getInsts] {
-  if { [string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
-    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+  if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+    continue
   }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks [lmap it [$gated_net getITerms] { expr { [$it isOutputSignal] ? [continue] : $it } }]
+  if { [llength $sinks] > $::env(CTS_CLUSTER_SIZE) } {
+    lappend clock_nets [$gated_net getName]
+    continue
+  }
+  set xs [lmap it $sinks { lindex [$it getAvgXY] 1 }]
+  set ys [lmap it $sinks { lindex [$it getAvgXY] 2 }]
+  set leaf [odb::dbInst_create $block $leaf_master clock_leaf_$leaves]
+  $leaf setLocation [expr { int([tcl::mathop::+ {*}$xs] / [llength $xs]) }] \
+    [expr { int([tcl::mathop::+ {*}$ys] / [llength $ys]) }]
+  $leaf setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block clock_leaf_${leaves}_net]
+  $leaf_net setSigType CLOCK
+  foreach it $sinks {
+    $it disconnect
+    $it connect $leaf_net
+  }
+  [$leaf findITerm A] connect $gated_net
+  [$leaf findITerm X] connect $leaf_net
+  incr leaves
 }
 lappend clock_nets [[[$block findBTerm tb_clk] getNet] getName]
+puts "cts_pre: $leaves clock gates drive their registers through one leaf buffer"
+
+# Size the tree for power
+# The tree builder takes the kit's largest buffer when it is given none, and a
+# leaf of 8 registers needs a small one. Leave out its balancing loads, which only
+# draw power.
 # Pass the names as plain words, since the tree builder reads braces as part of a name.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -sink_clustering_buffer $::env(CTS_SINK_BUF) -dont_use_dummy_load \
   -clk_nets [join $clock_nets " "]]
 puts "cts_pre: [llength $clock_nets] clock nets for the tree builder"

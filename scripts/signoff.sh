@@ -93,6 +93,16 @@ for revision in $revisions; do
   record topmetal2_$revision $status
 done
 
+# Compare the base's frame with release 1.0's
+# The chip's floorplan and the release 1.0 abstract rest on the outline, pin shapes,
+# SRAM places and supply grid, so a new implementation keeps them.
+echo "signoff: frame against release 1.0"
+openroad -python -exit -no_init scripts/frame.py compare ${results[base]}/6_final.odb runs/frame-1.0.json \
+  > $logs/frame.log 2>&1
+status=$?
+tail -n 5 $logs/frame.log
+record frame $status
+
 # Count the ECO's cells and compare its frozen layout with the base
 echo "signoff: ECO cell count and frozen layout"
 openroad -python -exit -no_init scripts/eco_count.py ${results[base]}/6_final.odb ${results[120]}/6_final.odb \

@@ -19,3 +19,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after global placement"
+
+# Power target of release 1.1, 15% below release 1.0's 54.8 mW
+[[goal]]
+figure = "power_mw"
+max = 46.6

@@ -43,3 +43,8 @@ max = 8.3333
 figure = "eco_cells_pct"
 value = "100 * (cells_added + cells_resized + cells_moved) / placed_cells"
 max = 4
+
+# Power target of release 1.1, 15% below release 1.0's 57.1 mW
+[[goal]]
+figure = "power_mw"
+max = 48.5
