@@ -125,33 +125,72 @@ place-check-final:
 
 # Hand-off views
 HANDOFF = build/handoff
+SIGNOFF_OUT ?= build/signoff/full
+CHECKS ?= build/checks
+REVISIONS = base_eco:8.6806:constraints/acq_func.sdc:$(SIGNOFF_OUT):base \
+	base_120:8.3333:constraints/acq_func_120.sdc:$(SIGNOFF_OUT)_120:120
 
 # Write each corner's Liberty in a session of its own, and check it against the flat
-# timing of the same layout. The abstract LEF then gets each signal pin's antenna
-# values, which write_abstract_lef leaves out.
+# timing of the same layout. Write each mode's constraints resolved at each corner, and
+# time them again in plain sta against the sign-off's port slacks. The abstract LEF
+# then gets each signal pin's antenna values, which write_abstract_lef leaves out.
 views:
-	for revision in base_eco:8.6806 base_120:8.3333; do \
-		period=$${revision#*:}; \
-		revision=$${revision%:*}; \
-		results=$(WORK_HOME)/results/ihp-sg13g2/acq/$$revision; \
-		out=$(HANDOFF)/$$revision; \
+	for revision in $(REVISIONS); do \
+		set -- $$(echo $$revision | tr : " "); \
+		name=$$1; period=$$2; func_sdc=$$3; signoff_out=$$4; tag=$$5; \
+		results=$(WORK_HOME)/results/ihp-sg13g2/acq/$$name; \
+		out=$(HANDOFF)/$$name; \
 		mkdir -p $$out; \
 		ODB=$$results/6_final.odb OUT=$$out/acq openroad -exit -no_init scripts/extract.tcl || exit 1; \
-		for corner in slow typical fast; do \
+		ODB=$$results/6_final.odb OUT=$$out/acq.v openroad -exit -no_init scripts/handoff_netlist.tcl || exit 1; \
+		for corner in slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+			signoff_corner=$${corner#*:}; \
+			corner=$${corner%:*}; \
 			CORNER=$$corner PERIOD=$$period RESULTS=$$results SPEF=$$out/acq_$$corner.spef OUT=$$out \
 				openroad -exit -no_init scripts/views.tcl || exit 1; \
 			VIEW=flat CORNER=$$corner RESULTS=$$results SPEF=$$out/acq_$$corner.spef OUT=$$out \
 				openroad -exit -no_init scripts/check_views.tcl || exit 1; \
 			VIEW=model CORNER=$$corner RESULTS=$$results OUT=$$out \
 				sta -no_init -exit scripts/check_views.tcl || exit 1; \
+			for mode in func:$$func_sdc shift:constraints/acq_shift.sdc; do \
+				sdc=$${mode#*:}; \
+				mode=$${mode%:*}; \
+				MODE=$$mode CORNER=$$corner ODB=$$results/6_final.odb SDC=$$sdc SPEF=$$out/acq_$$corner.spef \
+					OUT=$$out/acq_$${mode}_$$corner.sdc openroad -exit -no_init scripts/handoff_sdc.tcl || exit 1; \
+				CORNER=$$corner NETLIST=$$out/acq.v SPEF=$$out/acq_$$corner.spef SDC=$$out/acq_$${mode}_$$corner.sdc \
+					REFERENCE=$$signoff_out/timing/$$mode/$$signoff_corner/sta.tsv \
+					sta -no_init -exit scripts/check_sdc.tcl || exit 1; \
+			done; \
 		done; \
 		openroad -python -exit -no_init scripts/lef_antenna.py $$results/6_final.odb $$out/acq.lef || exit 1; \
-		cp $$results/6_final.gds $$out/acq.gds; \
-		cp $$results/6_final.v $$out/acq.v; \
-		cp constraints/acq_shift.sdc $$out/; \
+		cp $$results/6_final.gds $$out/acq.gds || exit 1; \
 	done
-	cp constraints/acq_func.sdc $(HANDOFF)/base_eco/
-	cp constraints/acq_func.sdc constraints/acq_func_120.sdc $(HANDOFF)/base_120/
+
+# Hand-off package
+# Give RUN the name of the make signoff run that built the layouts and reports.
+.PHONY: handoff
+handoff: views
+	test -n "$(RUN)" || { echo "handoff: name the sign-off run, as in make handoff RUN=signoff-12"; exit 1; }
+	for revision in $(REVISIONS); do \
+		set -- $$(echo $$revision | tr : " "); \
+		name=$$1; period=$$2; func_sdc=$$3; signoff_out=$$4; tag=$$5; \
+		results=$(WORK_HOME)/results/ihp-sg13g2/acq/$$name; \
+		out=$(HANDOFF)/$$name; \
+		mkdir -p $$out/signoff $$out/checks; \
+		cp $$results/6_final.odb $$out/acq.odb || exit 1; \
+		cp $$results/6_final.def $$out/acq.def || exit 1; \
+		cp $$signoff_out/report.json $$out/signoff/report.json || exit 1; \
+		test -s $(CHECKS)/signoff_$$tag.log || { echo "handoff: no sign-off log $(CHECKS)/signoff_$$tag.log"; exit 1; }; \
+		tail -n 60 $(CHECKS)/signoff_$$tag.log > $$out/signoff/signoff_log_tail.txt; \
+		for check in scan_shift four_state floorplan topmetal2 sources; do \
+			cp $(CHECKS)/$${check}_$$tag.log $$out/checks/ || exit 1; \
+		done; \
+		for corner in slow typical fast; do \
+			cp $(CHECKS)/clock_$${tag}_$$corner.log $$out/checks/ || exit 1; \
+		done; \
+		if [ $$tag = 120 ]; then cp $(CHECKS)/eco_count.log $$out/checks/ || exit 1; fi; \
+		python3 scripts/handoff_manifest.py $$out --run "$(RUN)" || exit 1; \
+	done
 
 # Full sign-off from a clean build
 signoff:
