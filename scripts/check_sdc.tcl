@@ -91,6 +91,8 @@ foreach side { max min } {
 # Compare each port, then report each group's worst
 set failures 0
 set compared 0
+set largest 0.0
+set largest_at ""
 set worst [dict create]
 foreach name [lsort -dictionary -unique [concat [dict keys $reference] [dict keys $measured]]] {
   foreach side { max min } {
@@ -107,6 +109,10 @@ foreach name [lsort -dictionary -unique [concat [dict keys $reference] [dict key
     set signoff [dict get $reference $name $side]
     set here [dict get $measured $name $side]
     incr compared
+    if { abs($here - $signoff) > $largest } {
+      set largest [expr { abs($here - $signoff) }]
+      set largest_at "$name $side"
+    }
     if { abs($here - $signoff) > $tolerance } {
       puts [format "check_sdc: FAIL %s %s: hand-off %.3f, sign-off %.3f ns" $name $side $here $signoff]
       incr failures
@@ -134,4 +140,5 @@ if { $failures > 0 } {
   puts "check_sdc: $failures port figures differ by more than $tolerance ns or are missing, of $compared compared"
   exit 1
 }
-puts "check_sdc: $compared port figures within $tolerance ns of sign-off, $corner corner"
+puts [format "check_sdc: %d port figures within %.2f ns of sign-off, %s corner, largest difference %.4f ns at %s" \
+  $compared $tolerance $corner $largest $largest_at]
