@@ -88,6 +88,7 @@ export CTS_BUF_DISTANCE = 300
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4
 export CTS_ROOT_BUF = sg13g2_buf_4
 export CTS_SINK_BUF = sg13g2_buf_2
+export CTS_LARGE_FANOUT ?= 64
 # Build the register tree without the banks, then tap each street's branch for its
 # banks and hang the port registers on a tree of their own. Repair timing in the
 # post-tree hook, after the constraints are read again, so that the port delays follow

@@ -4,31 +4,60 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tap_cell sg13g2_buf_16
 
-# Trunk buffers
-# Give the buffers between the clock pin and the zone taps the kit's largest size,
-# since they drive wires of up to 2 mm, where the tree's small buffers gave a slew
-# of 1.2 ns at the slow corner. The zones below keep the small sizes.
-set trunk_master [[ord::get_db] findMaster $tap_cell]
-set trunk [list [[$block findBTerm clk] getNet]]
-set trunk_buffers 0
-while { [llength $trunk] > 0 } {
-  set next {}
-  foreach net $trunk {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      if { [$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]
-           || [string match clock_tap_* $name] || [string match port_clock_* $name] } {
-        continue
+# Size the tree by level
+# The tree builder gives every branch its root size. Size each buffer by the registers
+# below it instead, so that the few buffers high in the tree, which drive the long
+# wires, are large and the many near the leaves stay small. The trunk to the zone taps
+# serves thousands and gets the kit's largest buffer.
+set sizes [list 512 sg13g2_buf_16 $::env(CTS_LARGE_FANOUT) sg13g2_buf_8]
+set ::below [dict create]
+proc registers_below { net } {
+  if { [dict exists $::below [$net getName]] } {
+    return [dict get $::below [$net getName]]
+  }
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^sg13g2_(buf|slgcp)_} $master] } {
+      set output [lindex [lmap it [$inst getITerms] { expr { [$it isOutputSignal] ? $it : [continue] } }] 0]
+      if { [$output getNet] != "NULL" } {
+        incr count [registers_below [$output getNet]]
       }
-      $inst swapMaster $trunk_master
-      incr trunk_buffers
-      lappend next [[$inst findITerm X] getNet]
+    } else {
+      incr count
     }
   }
-  set trunk $next
+  dict set ::below [$net getName] $count
+  return $count
 }
-puts "cts_post: $trunk_buffers trunk buffers sized to $tap_cell"
+set resized [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { ![string match sg13g2_buf_* $master] || [[[$inst findITerm X] getNet] getSigType] ne "CLOCK" } {
+    continue
+  }
+  if { [string match clock_tap_* $name] || [string match port_clock_* $name] } {
+    continue
+  }
+  set count [registers_below [[$inst findITerm X] getNet]]
+  foreach {threshold cell} $sizes {
+    if { $count >= $threshold } {
+      if { $master ne $cell } {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        dict incr resized $cell
+      }
+      break
+    }
+  }
+}
+dict for {cell count} $resized {
+  puts "cts_post: $count tree buffers sized to $cell by the registers below them"
+}
 
 # Time the built tree
 set_propagated_clock [all_clocks]
@@ -81,18 +110,23 @@ foreach street [lsort [dict keys $pins_by_street]] {
   }
   set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
 
-  # Tap the street's own zone net at its mouth
-  # The tap sits at the mouth, so that its input comes from the west strip and its
-  # output runs along the street, and neither crosses a bank. The zone tree below the
-  # tap gives the lead. A tap higher up the trunk gave one street 1.4 ns and the others
-  # 0.65 ns once the zone trees were built from small buffers.
+  # Tap the trunk beside the street's zone tap
+  # The zone tap sits at the street's mouth, so the bank tap beside it takes its input
+  # from the same trunk net in the west strip, and its output runs along the street,
+  # and neither crosses a bank. The zone tap and the zone tree below it then give the
+  # lead. Below the zone tap the lead was 0.4 ns once the upper levels of the tree were
+  # sized by the registers below them.
   set xs [lmap it $bank_pins { [[$it getInst] getBBox] xMin }]
   set ys [lmap it $bank_pins { lindex [$it getAvgXY] 2 }]
   set x [expr { [tcl::mathfunc::min {*}$xs] - 20 * $dbu }]
   set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
-  set tap [$block findNet clock_tap_street_${street}_net]
-  if { $tap == "NULL" } {
+  set zone_tap [$block findInst clock_tap_street_$street]
+  if { $zone_tap == "NULL" } {
     error "cts_post: no zone tap for street $street"
+  }
+  set tap [[$zone_tap findITerm A] getNet]
+  if { [llength [$tap getITerms]] > 8 } {
+    error "cts_post: the trunk net [$tap getName] has no room for the bank tap of street $street"
   }
   set tap_arrival [late_arrival [sta::find_pin [[$tap getFirstOutput] getName /]]]
 

@@ -85,9 +85,11 @@ foreach corner $corners {
 # shift mode gives the scan input no delay at the pin. Delay cells in front of the
 # head close the gap, large ones first and small ones for the last 0.3 ns. The target
 # leaves 0.15 ns, because the slow corner's sign-off extraction reads about 11% more
-# wire than this one. The func setup slack from the scan input must keep 0.5 ns.
+# wire than this one. The func setup slack from the scan input must keep 0.3 ns,
+# because the 120 MHz revision takes 0.21 ns of it, since the scan inputs keep 40% of
+# the shorter period.
 set hold_target 0.15
-set setup_keep 0.5
+set setup_keep 0.3
 foreach port [get_ports scan_in*] {
   set name [get_full_name $port]
   set setup_start {}
