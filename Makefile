@@ -192,6 +192,37 @@ handoff: views
 		python3 scripts/handoff_manifest.py $$out --run "$(RUN)" || exit 1; \
 	done
 
+# Readings for the integration notes
+# Test control settling at the slow and fast corners, decoupling, layer density, and
+# the nets that the 120 MHz round routed again, all on the final layouts with the
+# sign-off's parasitics.
+READINGS = build/readings
+
+.PHONY: readings
+readings:
+	mkdir -p $(READINGS)
+	for revision in $(REVISIONS); do \
+		set -- $$(echo $$revision | tr : " "); \
+		name=$$1; func_sdc=$$3; signoff_out=$$4; \
+		for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+			spef=$$signoff_out/parasitics/$${corner#*:}.spef; \
+			corner=$${corner%:*}; \
+			CORNER=$$corner ODB=$(WORK_HOME)/results/ihp-sg13g2/acq/$$name/6_final.odb SPEF=$$spef SDC=$$func_sdc \
+				OUT=$(READINGS)/control_$${name}_$$corner.csv \
+				openroad -exit -no_init -threads 4 scripts/control_arrival.tcl > $(READINGS)/control_$${name}_$$corner.log || exit 1; \
+			tail -n 12 $(READINGS)/control_$${name}_$$corner.log; \
+		done; \
+		$(PYTHON_EXE) scripts/layer_density.py $(WORK_HOME)/results/ihp-sg13g2/acq/$$name/6_final.gds --window \
+			> $(READINGS)/density_$$name.log || exit 1; \
+		cat $(READINGS)/density_$$name.log; \
+	done
+	python3 scripts/decap_estimate.py $(FINAL)/6_final.odb $(SIGNOFF_OUT)/report.json $(READINGS)/decap \
+		> $(READINGS)/decap.log
+	tail -n 20 $(READINGS)/decap.log
+	openroad -python -exit -no_init scripts/route_diff.py $(FINAL)/6_final.odb $(FINAL_120)/6_final.odb \
+		--list $(READINGS)/route_diff.tsv > $(READINGS)/route_diff.log
+	tail -n 30 $(READINGS)/route_diff.log
+
 # Full sign-off from a clean build
 signoff:
 	bash scripts/signoff.sh

@@ -142,18 +142,18 @@ Views
 
 .. table:: Hand-off views of each revision
 
-   ====================================  =====================================================
-   File                                  Contents
-   ====================================  =====================================================
-   ``acq.gds``                           the final layout
-   ``acq.lef``                           abstract view, with every layer used blocked over the
-                                         outline and antenna values on each signal pin
-   ``acq.v``                             the final netlist, with the scan chains
-   ``acq_slow.lib`` and the others       timing view at the slow, typical and fast corners
-   ``acq_slow.spef`` and the others      parasitics at each corner, extracted as sign-off does
-   ``acq_func.sdc``, ``acq_shift.sdc``   the block's constraints in each mode (the 120 MHz
-                                         revision adds ``acq_func_120.sdc``)
-   ====================================  =====================================================
+   ======================================  =====================================================
+   File                                    Contents
+   ======================================  =====================================================
+   ``acq.gds``                             the final layout
+   ``acq.lef``                             abstract view, with every layer used blocked over the
+                                           outline and antenna values on each signal pin
+   ``acq.v``                               the final netlist, with the scan chains and the
+                                           antenna diodes, without fill
+   ``acq_slow.lib`` and the others         timing view at the slow, typical and fast corners
+   ``acq_slow.spef`` and the others        parasitics at each corner, extracted as sign-off does
+   ``acq_func_slow.sdc`` and the others    the block's constraints in each mode at each corner
+   ======================================  =====================================================
 
 Each timing view is written in a session that has loaded its own corner alone,
 with ideal clocks at the pins, no port drivers or loads, func mode held by
@@ -162,6 +162,64 @@ drivers, loads and derates when you time the chip. ``scripts/check_views.tcl``
 reads each view back and compares the clock-to-output times of four outputs
 with the flat timing of the layout at that corner, and ``make views`` stops if
 they differ by more than 0.02 ns.
+
+Use the netlist and SPEF together for flat timing. The netlist carries the
+245 antenna diodes, because the SPEF names them on their nets. A netlist
+without them makes a timing tool drop the extracted wires of those nets, which
+moved one scan output by 0.32 ns in a trial.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC is self-contained. It sources nothing, names no file, and gives
+times in ns and loads in pF, the units of the kit's Liberty. ``make views``
+writes it from a timing session on the final layout with that corner's
+parasitics, in which the block's own constraints are read as sign-off reads
+them, and then writes them back out. There is one file for each mode and
+corner, because in func mode the scan ports are counted from the register
+whose clock arrival lies nearest the mean at that corner, and that register
+differs by corner. The file names it with ``-reference_pin``, so read the SDC
+with the netlist, not with the timing view alone.
+
+``scripts/check_sdc.tcl`` then reads each SDC in a plain ``sta`` session with
+``acq.v``, the Liberty of the kit and the SPEF of the corner. It compares the
+worst slack of every sample, report and scan port, setup and hold, with the
+sign-off's table of the same mode and corner, and ``make views`` stops if one
+differs by more than 0.02 ns. In the release build all of them agree within
+1 ps. The check was seen to fail when one budget was changed, scan_in[0]'s
+setup budget from 3.472 ns to 3.600 ns, and on the flow's netlist without the
+diodes.
+
+The SDCs in ``constraints/`` are the sources that the flow and sign-off read.
+They call the sign-off command's helper to find the mean clock arrival, so do
+not hand them to a chip flow.
+
+Hand-off package
+~~~~~~~~~~~~~~~~
+
+``make handoff RUN=NAME`` runs ``make views`` and adds the databases and
+reports of the ``make signoff`` run named NAME, from the same build. It stops
+if any file is missing.
+
+.. table:: Hand-off package of each revision, beside the views
+
+   ============================================  ==============================================
+   File                                          Contents
+   ============================================  ==============================================
+   ``acq.odb``, ``acq.def``                      the final routed database and its DEF
+   ``signoff/report.json``                       the sign-off command's report
+   ``signoff/signoff_log_tail.txt``              the last 60 lines of its log, with the verdict
+   ``checks/scan_shift_*.log``                   scan shift through every chain, gate level
+   ``checks/four_state_*.log``                   four-state reset simulation
+   ``checks/floorplan_*.log``                    floorplan and scan chains on the final layout
+   ``checks/topmetal2_*.log``                    the TopMetal2 check
+   ``checks/sources_*.log``                      the supply feed points against the grid
+   ``checks/clock_*_slow.log`` and the others    clock insertion and skew at each corner
+   ``checks/eco_count.log``                      the ECO's cell count and frozen layout (120 MHz
+                                                 revision)
+   ``MANIFEST.tsv``                              each file's size and SHA-256, the commit and
+                                                 the sign-off run
+   ============================================  ==============================================
 
 The abstract view that OpenROAD writes has no antenna values, so a chip-level
 antenna check would pass a long route into one of the block's inputs however
@@ -221,6 +279,82 @@ points. Any drop in your grid up to the feed points is therefore outside this
 budget and needs one of its own. The grid is frozen for the 120 MHz revision,
 whose current is higher, so the base grid is sized to 2.85%.
 
+Decoupling
+~~~~~~~~~~
+
+The block carries no decoupling cells. Its free rows hold plain filler, and no
+dynamic drop analysis has been run, so provide decoupling near the block from
+the chip and include the block in your dynamic drop analysis. The figures
+below tell you what the block draws and what its free rows could hold.
+
+.. table:: Decoupling figures of the base revision, slow corner (signoff-12 layout)
+
+   ================================================  ================================
+   Quantity                                          Value
+   ================================================  ================================
+   switched capacitance per cycle, P / (V^2 f)       407 pF at 54.7 mW dynamic power
+   charge per cycle, P / (V f)                       440 pC
+   ``sg13g2_decap_8``, ``sg13g2_decap_4``            33.8 fF, 17.1 fF (2.7 and 2.4 fF
+                                                     per um2 of cell)
+   filler area in the block                          2.48 mm2 in 693,348 cells
+   decoupling if that filler were decap cells        6.4 nF, 15.7 times the switched
+                                                     capacitance, with 37 uW leakage
+   ================================================  ================================
+
+The cell capacitances come from an AC simulation of the kit's cell netlists
+with its slow transistor models at 1.08 V and 125 C. The filler figures count
+the runs of filler sites in the final rows and ignore the routing above them.
+``scripts/decap_estimate.py`` gives all of these figures.
+
+Fill and density
+----------------
+
+The block carries no fill shapes of its own on any layer. Its free rows hold
+filler cells, which draw only the supply rails. The chip fills the block's
+area on every layer when it fills the rest of the die, and the kit's density
+rules are met at chip level, not in the block. The sign-off of the block
+therefore does not run the density rules.
+
+.. table:: Who fills the block's area
+
+   ==========================  ==========================================================
+   Layers                      Filled by
+   ==========================  ==========================================================
+   Activ, GatPoly              the chip, in the block's free rows and channels
+   Metal1 to Metal5            the chip, around the block's signal and supply wires
+   TopMetal1                   the chip, between the block's supply straps
+   TopMetal2                   the chip, which owns the layer over the block
+   ==========================  ==========================================================
+
+Plan the fill from the block's own density in the table below. It is read
+from the base's final GDS of release 1.0 (signoff-12), flattened with the
+SRAMs and cells, over the whole die and over windows of 800 um stepped by
+400 um. The limits are the kit's density rules as its density rule deck
+states them. Windows of GatPoly and TopMetal have no rule in the kit and use
+the same 800 um.
+
+.. table:: Layer density of the block, base revision
+
+   ==========  ==========  ==============  =============  ==================  =================
+   Layer       Whole die   Window min      Window max     Kit, whole chip     Kit, window
+   ==========  ==========  ==============  =============  ==================  =================
+   Activ       31.7%       25.4%           37.5%          35% to 55%          25% to 65%
+   GatPoly     19.9%       18.6%           22.0%          at least 15%        none
+   Metal1      26.6%       17.6%           34.6%          35% to 60%          25% to 75%
+   Metal2      19.8%       8.7%            34.2%          35% to 60%          25% to 75%
+   Metal3      22.6%       7.9%            39.9%          35% to 60%          25% to 75%
+   Metal4      22.0%       5.8%            38.8%          35% to 60%          25% to 75%
+   Metal5      12.5%       11.3%           15.7%          35% to 60%          25% to 75%
+   TopMetal1   10.4%       10.4%           11.0%          25% to 70%          none
+   TopMetal2   0%          0%              0%             25% to 70%          none
+   ==========  ==========  ==============  =============  ==================  =================
+
+Every metal layer and Activ lie below the kit's minimum over the whole die,
+and several windows below the window minimum, so the chip's fill must add to
+each of them over the block. The 120 MHz revision differs from
+the base only in a few resized cells and the wires around them, so the
+figures hold for it too. ``scripts/layer_density.py`` gives them for any GDS.
+
 Passes, coverage and replays
 ----------------------------
 
@@ -277,6 +411,36 @@ Test and tie-offs
 Every flop is a scan flop, in 8 chains. Chains 0 to 6 run on ``clk`` and
 chain 7 on ``tb_clk``. The chains are stitched by location in the layout, so
 the RTL ties ``scan_out`` low and only the layout netlist carries the chains.
+
+``scan_en`` and ``test_mode`` are held steady in both modes, so no timing
+check of the block sees their own delay. ``scan_en`` reaches the scan enable
+of 7,211 flops and the test enable of 202 clock gates, and ``test_mode``
+reaches the 4 bypass gates of the two reset synchronizers, behind which lie
+the reset pins of 7,207 flops. The table gives the time that each control
+needs between its change at the block's pin and the next rising edge of
+``clk`` or ``tb_clk`` at its pin, and how long it must then stay unchanged
+after an edge. Each figure is the worst over every load, from the control's
+latest (or earliest) arrival, the load's setup or recovery time (or hold or
+removal time) and its clock insertion, at the slow and fast corners of both
+revisions' final layouts, with the sign-off's parasitics and derates.
+
+.. table:: Test control timing at the pins, release 1.0 layouts (signoff-12)
+
+   ===============  ============  ==================  ===================  ==================
+   Control          Corner        Latest arrival      Settle before edge   Hold after edge
+   ===============  ============  ==================  ===================  ==================
+   ``scan_en``      slow          6.19 ns             5.71 ns              0.77 ns
+   ``scan_en``      fast          2.21 ns             1.97 ns              0.49 ns
+   ``test_mode``    slow          7.01 ns at a reset  6.14 ns              0.06 ns
+   ``test_mode``    fast          2.48 ns at a reset  2.12 ns              0.31 ns
+   ===============  ============  ==================  ===================  ==================
+
+Change ``scan_en`` and ``test_mode`` at least 6.2 ns before the next clock
+edge and hold them at least 0.8 ns after the last one. Both revisions give the
+same figures within 2 ps. The figures count from the input of the
+``sg13g2_buf_4`` that the constraints assume at every input, clocks included,
+and leave out clock uncertainty. ``scripts/control_arrival.tcl`` prints them
+for one layout and corner.
 
 The SRAM macros are not reachable for test from outside. No pin of the block
 reaches their BIST ports, and the arrays sit on no scan chain, so the banks

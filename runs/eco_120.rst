@@ -119,8 +119,7 @@ configuration yet. Run signoff-11 wrote that row with SIGNOFF PASS::
    ===================================  ==========  ============
 
 The command counts 339 nets as routed again, against the 18 whose wires the
-script removed. The difference, nets that the detailed router reshaped around
-the touched ones or a different way of counting, was not examined. The
+script removed. The section below explains the difference. The
 project's own checks passed on the round's layout: scan shift through all 8 chains, the four-state reset
 simulation, the floorplan and scan check, the TopMetal2 check, the feed
 points, and the clock reports at three corners.
@@ -131,3 +130,57 @@ signoff-11 ran on the working build, whose base database equals the one that
 signoff-9 rebuilt from a clean clone. The record "Release 1.0" gives the
 clean ``make signoff`` of both revisions (signoff-12), which built this round
 again cell for cell, and the ``--release`` runs on that build.
+
+Nets routed again
+-----------------
+
+``scripts/route_diff.py`` reads both final databases of release 1.0 (run
+signoff-12) and compares every net's decoded wire shapes and vias, and every
+instance's cell, place and orientation. The two databases differ in 347
+signal nets and in no supply shape. The ECO resized 7 cells and moved 3 of
+them, added and removed nothing, and took out and placed again the fill,
+which ended 4 cells shorter (693,344 against 693,348)::
+
+   rerouted         18  wires destroyed and routed again, on a resized or added cell
+   neighbour       168  shapes moved by the router, pins unchanged
+   wire rule       153  same shapes, wire rule written on other segments
+   via rule          8  same shapes, wire rule written on other via paths
+   total           347  signal nets whose wire or pins differ
+
+.. table:: Nets that differ between the base and the 120 MHz round
+
+   ==========  ====  ==============  =========================  =====================
+   Kind        Nets  Shapes changed  Also in a no-change round  In the command's 339
+   ==========  ====  ==============  =========================  =====================
+   rerouted    18    567             --                         yes
+   neighbour   168   2,357           164                        yes
+   wire rule   153   0               153                        yes
+   via rule    8     0               8                          no
+   ==========  ====  ==============  =========================  =====================
+
+The command compares the DEF of each database as a set of shapes for each net
+and layer. A wire's shape there carries its non-default rule and a via's does
+not, so it counts the 153 clock nets whose wires now carry their rule on more
+segments, and not the 8 whose vias do. That gives 339 = 18 + 168 + 153.
+
+The neighbours lie mostly far from the change. One is within 10 um of a
+touched cell, 3 lie 10 to 50 um away, 29 lie 50 to 200 um away and 135 lie
+further. To find their cause, the script's routing steps were run on the
+base with no cell changed. The detailed router works over the whole die and
+found 435 violations in the unchanged routing of the base in its first pass
+(the round's own log shows 468). It repaired them by moving 165 nets and
+writing the rule on the same 161 clock nets. 164 of the 165 are among the
+round's neighbours, and 160 of them ended with exactly the round's shapes.
+
+Only 22 changes were therefore needed by the round: the 18 nets of the
+resized cells and 4 neighbours within 15 um of a rerouted wire. The other 317
+come from routing the base again, and none was needed for timing. They were
+left as they are, because the 120 MHz revision is signed off with them and
+this release does not change its layout. A next round would first run its
+routing steps on the base with no change and count its own nets against that
+result. It would also find why the detailed router reads the clean base as
+435 violations, so that a round leaves the untouched nets alone, because
+this OpenROAD's detailed router cannot be limited to a list of nets.
+``scripts/route_diff.py`` was seen to fail on a copy of the round with one
+SRAM moved by 0.48 um and one gate removed (5 differences it cannot classify).
+

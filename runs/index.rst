@@ -89,3 +89,4 @@ The records below explain the runs that decided something.
    reading_120
    eco_120
    release
+   release_1_0_1

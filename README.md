@@ -20,17 +20,20 @@ window blue, code store cyan). Fill cells are drawn grey.
 
 ## Status
 
-Release 1.0 is commit 0db006b. Both revisions are **signed off**, the base
-at 115.2 MHz and the timing ECO at 120 MHz. Run signoff-12, a full
-`make signoff` from a clean clone of that commit with an empty home folder,
-rebuilt both layouts and gave SIGNOFF PASS on `signoff/acq.toml` and on
-`signoff/acq_eco.toml`, and the project's own checks passed on both layouts
-(20 of 20). The `signoff run --release` runs on that build, release-1.0-base
-and release-1.0-120, gave SIGNOFF PASS on both configurations. The figures
-below come from signoff-12 unless a row names another run, and the record
-"Release 1.0" in `runs/` gives the run. Later commits change only records,
-documents and the hand-off views' antenna values (`scripts/lef_antenna.py`),
-none of which `make signoff` reads.
+Release 1.0.1 is the release 1.0 layouts with a hand-off package that chip
+integration can take as it is. Both revisions are **signed off**, the base
+at 115.2 MHz and the timing ECO at 120 MHz. Release 1.0 is commit 0db006b.
+Run signoff-12, a full `make signoff` from a clean clone of that commit with
+an empty home folder, rebuilt both layouts and gave SIGNOFF PASS on
+`signoff/acq.toml` and on `signoff/acq_eco.toml`, and the project's own
+checks passed on both layouts (20 of 20). The `signoff run --release` runs on
+that build, release-1.0-base and release-1.0-120, gave SIGNOFF PASS on both
+configurations. Release 1.0.1 changes no file that `make signoff` reads. Its
+commits add the hand-off constraints, netlist and package (`make handoff`),
+the readings for the integration notes (`make readings`), records and
+documents, so the figures of signoff-12 stand for it. `make handoff` ran on
+the release build (record "Release 1.0.1"). The figures below come from
+signoff-12 unless a row names another run.
 
 | Target | Specification | Base, 115.2 MHz | 120 MHz revision | Runs |
 | --- | --- | --- | --- | --- |
@@ -59,7 +62,9 @@ DRC runs the kit's main decks (front end, back end, wells) without its extra
 rules, which `[decks] extra_rules = false` in `signoff/acq.common.toml` leaves
 out, as a release run of a block of this size does. Two tiles of the extra
 rules ran for over 100 minutes without a result on route-3, and the density
-rules are not run, since the block has no metal fill of its own.
+rules are not run, since the block has no metal fill of its own. The chip
+fills the block's area, and the integration notes ("Fill and density") give
+the block's own density on each layer.
 
 ## Freeze
 
@@ -128,13 +133,28 @@ Closed:
 * Release 1.0 at commit 0db006b: a clean `make signoff` of both revisions
   (signoff-12) and `signoff run --release` on both configurations (record
   "Release 1.0").
+* Release 1.0.1, the hand-off package (`make handoff`, record "Release
+  1.0.1"). Each mode's SDC is written at each corner from the final layout
+  and sources nothing, and is timed again in plain `sta` against the
+  sign-off's slack of every sample, report and scan port. The netlist keeps its
+  245 antenna diodes, which the SPEF names. Each revision's folder holds its
+  database, DEF, sign-off report and log, own checks, ECO count and a SHA-256
+  manifest.
+* The 339 nets that the command counts as routed again in the 120 MHz round:
+  18 rerouted by the script, 168 neighbours reshaped by the detailed router,
+  153 clock nets whose wires carry their rule on more segments (record "Timing
+  ECO at 120 MHz"). Only 22 of them changed because of the round.
+* The settling time of `scan_en` and `test_mode` (6.2 ns before a clock edge,
+  0.8 ns after), the block's layer density for the chip's fill, and its
+  decoupling figures, in `doc/integration.rst` (`make readings`).
 
 Open:
 
 * Nothing that the specification asks for. The items below are known
   limits of the verification and of the estimate.
-* DRC has not run the kit's extra rules or its density rules, as the note
-  under the results table explains.
+* DRC has not run the kit's extra rules, as the note under the results table
+  explains. The density rules are met at chip level, where the chip's fill
+  covers the block.
 * Two mutants survive, lost resets on `u_detect.threshold_valid` and
   `g_street[0].u_street.access_valid`. No legal stimulus at the ports tells
   them from the design. Each bit is loaded from a register that `rst_n` clears
@@ -149,6 +169,14 @@ Open:
   shortest legal reset the mutant's state therefore equals the design's. Only
   a reset with the clock stopped would tell them apart, and the interface
   specification does not allow one.
+* The block has no decoupling cells, and no dynamic drop analysis has been
+  run. Its free rows hold plain filler, which the flow places after detailed
+  routing, where the kit's decap cells are not clean, and no run or document
+  gives another reason. The block switches about 407 pF a cycle at the slow
+  corner, and its 2.48 mm2 of filler could hold 6.4 nF of the kit's decap
+  cells (integration notes, "Decoupling"). It would need decap cells placed
+  before detailed routing and a dynamic drop analysis with the workload's
+  activity and the chip's package.
 * The final count is far above the 30,000 estimate. The 4-lane build is only
   3.6% smaller and misses the throughput goal, so 8 lanes are kept (record
   "Sizing at first synthesis").
@@ -165,7 +193,9 @@ NumPy.
 | `make ci` | the test command (CI runs it through `.ci/run`): model tests, case regeneration, bench, coverage and mutants, the bench at 8.3333 ns, flow through global placement with the floorplan check, early sign-off |
 | `make signoff` | the full sign-off of both revisions (`RECORD=1` renews `runs/signoff.csv`): the flow from a clean build to GDS with both ECOs, `signoff run` on `signoff/acq.toml` and `signoff/acq_eco.toml`, and the project's own checks on both layouts (scan shift, four-state reset, floorplan and scan, clock insertion and skew at each corner, TopMetal2, feed points) and the ECO's cell count (`scripts/eco_count.py`) |
 | `make layout` | synthesis to GDS in `build/flow` (stages: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`), then the hold and pin ECO (`make eco`) into the variant `base_eco`, the base's final layout, and the 120 MHz timing ECO (`make eco-120`) into `base_120` |
-| `make views` | the hand-off views of both revisions in `build/handoff/base_eco` and `build/handoff/base_120`: GDS, abstract LEF with antenna values on each signal pin (`scripts/lef_antenna.py`), Liberty at each corner (each written in a session of its own and checked against the flat timing by `scripts/check_views.tcl`), netlist, SPEF at each corner and the SDC of each mode |
+| `make views` | the hand-off views of both revisions in `build/handoff/base_eco` and `build/handoff/base_120`: GDS, abstract LEF with antenna values on each signal pin (`scripts/lef_antenna.py`), Liberty at each corner (each written in a session of its own and checked against the flat timing by `scripts/check_views.tcl`), the netlist with its antenna diodes, SPEF at each corner, and each mode's self-contained SDC at each corner, checked port by port against the sign-off's slacks (`scripts/check_sdc.tcl`); it needs the results of `make signoff` |
+| `make handoff RUN=NAME` | the views, and beside them each revision's database and DEF, the sign-off report and the end of its log, the own checks' logs, the ECO count and a SHA-256 manifest naming the commit and the run |
+| `make readings` | the figures for the integration notes: test control settling, layer density, decoupling, and the nets routed again by the 120 MHz round |
 | `make place-check` | the flow through global placement and the floorplan and scan check |
 | `make scan-shift`, `make four-state` | the gate netlist checks on `NETLIST` (default: the final netlist) |
 | `make picture`, `make picture-final` | the layout pictures in `runs/` of the placed and the final database |
