@@ -329,9 +329,13 @@ therefore does not run the density rules.
 Plan the fill from the block's own density in the table below. It is read
 from the base's final GDS of release 1.0 (signoff-12), flattened with the
 SRAMs and cells, over the whole die and over windows of 800 um stepped by
-400 um. The limits are the kit's density rules as its density rule deck
-states them. Windows of GatPoly and TopMetal have no rule in the kit and use
-the same 800 um.
+400 um. The limits are the kit's density rules as the SG13G2 Open Source
+Layout Rules give them, in sections 5.6 (Activ:filler), 5.9
+(GatPoly:filler), 5.16 to 5.18 (Metal1, Metal2 to Metal5 and their filler),
+5.22 (TopMetal1) and 5.25 (TopMetal2). Windows of GatPoly and TopMetal have
+no rule in the kit and use the same 800 um. The kit's own density deck, run
+once on the same GDS, gave the same figures to 0.04 points and flagged the
+same lowest windows.
 
 .. table:: Layer density of the block, base revision
 
