@@ -50,7 +50,8 @@ Hand-off package
 ----------------
 
 ``make handoff RUN=signoff-12`` ran on the release build, the clone of
-release 1.0 that signoff-12 built, in 18 minutes. For each revision it wrote
+release 1.0 that signoff-12 built, in 18 minutes at commit b7ab8f0. Later
+commits of this release change only documents. For each revision it wrote
 the views and copied the final database and DEF, the sign-off command's
 report and the last 60 lines of its log, the logs of the project's own checks
 and, for the 120 MHz revision, the ECO count. ``MANIFEST.tsv`` gives each
@@ -66,7 +67,7 @@ Readings
 --------
 
 ``make readings`` gives the figures that the integration notes quote, from the
-release build with the sign-off's parasitics: the settling time of the test
+release build with the sign-off's parasitics, in 11 minutes: the settling time of the test
 controls, the layer density, the decoupling figures, and the classification
 of the nets that the 120 MHz round routed again (record "Timing ECO at 120
 MHz"). Each of its scripts was seen to fail on a bad input: a missing SPEF
@@ -85,6 +86,12 @@ not in the fill step, not why the block has none. The missing decoupling and
 the missing dynamic drop analysis therefore stand as an open item in the
 README, with the figures that the block would need in the integration notes.
 The base layout is unchanged in this release.
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed on a clean clone of b7ab8f0 with an empty home folder, 6 of
+6 steps in 11 minutes.
 
 Not run
 -------
