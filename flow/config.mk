@@ -82,13 +82,14 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 # Size the tree for power. The tree builder takes the root size for every branch
 # buffer and the sink size for the leaves, and took the kit's largest buffer for both
-# when given none, which spent 15 mW in the tree. sg13g2_buf_2 drives a leaf of 8
-# registers with a slew of about 0.3 ns at the slow corner. The trunk and the taps
-# stay sg13g2_buf_16 (flow/cts_pre.tcl, flow/cts_post.tcl).
+# when given none, which spent 15 mW in the tree. The trunk and the taps stay
+# sg13g2_buf_16 (flow/cts_pre.tcl, flow/cts_post.tcl).
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4
 export CTS_ROOT_BUF = sg13g2_buf_4
 export CTS_SINK_BUF = sg13g2_buf_2
-export CTS_LARGE_FANOUT ?= 64
+# Size each buffer with this many registers below it to sg13g2_buf_8, and with 512
+# to sg13g2_buf_16, after the tree is built (flow/cts_post.tcl).
+export CTS_LARGE_FANOUT = 64
 # Build the register tree without the banks, then tap each street's branch for its
 # banks and hang the port registers on a tree of their own. Repair timing in the
 # post-tree hook, after the constraints are read again, so that the port delays follow
