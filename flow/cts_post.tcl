@@ -59,6 +59,38 @@ dict for {cell count} $resized {
   puts "cts_post: $count tree buffers sized to $cell by the registers below them"
 }
 
+# Sharpen the leaves
+# Sign-off holds every register's clock pin to 150 ps of slew at the typical corner,
+# about 0.24 ns at the slow corner here. Step up the buffer that drives any clock pin
+# slower than 0.2 ns at the slow corner with wires estimated from placement.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sharpened 0
+foreach step { 1 2 3 } {
+  set slow_drivers [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if { [get_property $pin slew_max] <= 0.2 } {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if { $driver == "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    dict set slow_drivers [[$driver getInst] getName] [$driver getInst]
+  }
+  if { [dict size $slow_drivers] == 0 } {
+    break
+  }
+  dict for {name inst} $slow_drivers {
+    set next [dict get {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16} \
+      [[$inst getMaster] getName]]
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    incr sharpened
+  }
+  estimate_parasitics -placement
+}
+puts "cts_post: $sharpened leaf buffer steps for clock pin slew"
+
 # Time the built tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -136,3 +136,92 @@ cells drove another delay cell, on scan paths from early branches into gated
 branches up to 1.5 ns later. Sizing the upper levels (p16) brought the count
 to 1,648. The tree builder still does not balance one gated tree against
 another.
+
+``scripts/delay_cells.tcl`` reads how many of these cells hold really needs
+on the final base. It follows each chain of delay cells to the pins that it
+feeds and takes the hold slack there with the sign-off's parasitics. At each
+corner and in each mode it counts the cells that the slack would spare, and a
+chain can lose only as many as its tightest session allows.
+
+.. table:: Delay cells on the final base, slow and fast corners, func and shift modes
+
+   =============================  ===========  ===========
+   Figure                         Release 1.0  Release 1.1
+   =============================  ===========  ===========
+   delay cells                    2,205        1,862
+   chains                         1,737        1,540
+   cells that hold could spare    1,383        1,340
+   =============================  ===========  ===========
+
+Between 63% and 72% of the cells are therefore margin. The repair places them at the
+tree with wires estimated from placement and a margin of 0.12 ns, which an
+earlier run needed at the SRAM data inputs, and each cell adds 0.26 ns at the
+fast corner, so a chain overshoots by up to a cell. Together the spare cells
+draw about 0.3 mW. Removing them would be an ECO on the routed base, which
+this release does not do.
+
+First sign-off of the new tree
+------------------------------
+
+Run signoff-13 is ``make signoff`` with ``JOBS=6 NUM_CORES=8 RECORD=1`` on a
+clean clone of 6fad969 with an empty home folder, the tree of p16. It took
+150 minutes. Both revisions passed every check of the command but one::
+
+   SIGNOFF FAIL acq (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, levels, faults, record
+   SIGNOFF FAIL acq_eco (not signed off): 29 passed; failed: clocks; not applicable: lock, levels, faults, record
+   fail slew/func/typ_1p20V_25C: 313.46 ps (at most 150), u_code_store/g_byte[27].chips[0]$_DFF_PN0_/CLK; 316 of 7211 pins over
+
+The goals passed on both, power included. The project's own checks passed,
+19 of 19 beside the two runs of the command: the flow, the feed points, scan
+shift, four-state reset, floorplan, TopMetal2, the frame against release 1.0,
+the ECO count and the clock reports at three corners::
+
+   frame: PASS, the outline, pins, SRAMs and grid equal runs/frame-1.0.json
+
+.. table:: Sign-off figures of release 1.0 (signoff-12) and of the new tree (signoff-13)
+
+   ===================================  ==============  ==============  ==============  ==============
+   Figure                               Base, 1.0       Base, new tree  120 MHz, 1.0    120 MHz, new
+   ===================================  ==============  ==============  ==============  ==============
+   Power, slow, workload (mW)           54.80           45.97           57.06           47.87
+   of it clock                          16.36           7.79            17.04           8.12
+   of it sequential                     16.81           16.73           17.51           17.42
+   of it combinational                  13.60           13.43           14.17           13.99
+   of it SRAM macros                    8.02            8.02            8.35            8.35
+   Setup, func, slow (ns)               +0.219          +0.253          +0.050          +0.069
+   Hold, func, fast (ns)                +0.039          +0.061          +0.039          +0.061
+   Setup, shift, slow (ns)              +1.269          +1.497          +1.269          +1.497
+   Port skew (ns)                       0.430           0.417           0.429           0.417
+   Mean clock arrival, slow (ns)        2.29            2.39            2.29            2.39
+   Static IR drop, VDD (mV)             1.32            1.48            1.38            1.55
+   Standard cells, fill aside           55,509          54,333          55,509          54,333
+   Cell area (um2)                      995,670         913,955         995,690         913,968
+   ECO cells resized, moved             --              --              7, 3            4, 1
+   ===================================  ==============  ==============  ==============  ==============
+
+The power goals of 46.6 and 48.5 mW are met, 16.1% and 16.1% below release
+1.0. The project's clock report on the new base gives the port registers
+their clock by 1.28 ns and the banks a lead of 0.85 to 0.86 ns by street.
+
+The failed item is the clock slew at the registers' clock pins at the
+typical corner, which sign-off holds to 150 ps. 311 of the 316 pins over it
+are code store registers, behind the one ``sg13g2_buf_2`` that drives the 8
+registers of each small clock gate. The other 5, up to 168 ps, are registers
+of the time base synchronizer, the DFT, a lane and the energy unit. The slow
+corner reads 1.6 times the typical slew on these pins. The census above gave
+only the worst slew anywhere on the tree, which lay on the trunk, and did not
+hold the registers' pins to the typical limit, so the limit went unseen
+before the run.
+
+``flow/cts_post.tcl`` now steps up the buffer that drives any register clock
+pin slower than 0.2 ns at the slow corner, with wires estimated from
+placement, from ``sg13g2_buf_2`` to ``sg13g2_buf_4`` and on, up to three
+times. At the clock tree (p17) it made 76 steps, and
+``scripts/clock_census.tcl`` then finds no register clock pin over 150 ps at
+the typical corner, against 376 for p16 by the same estimate, which read
+more than sign-off's 316. Only the 32 SRAM clock pins, which sign-off does
+not hold to that limit and which release 1.0 drove the same way, read up to
+297 ps. The estimate of p17 is 45.55 mW, against 45.52 mW for p16. No
+``make signoff`` has run on this change yet, and ``signoff/pending`` lists
+the failed item until one passes.
+

@@ -40,6 +40,10 @@ detailed placement.
    eco-120-1   8      c7fb8c4   signoff-10    +0.05   0.00    +0.04  0         0         995,690
    base-1.0    8      0db006b   signoff-12    +0.22   0.00    +0.04  0         0         995,670
    120-1.0     8      0db006b   signoff-12    +0.05   0.00    +0.04  0         0         995,690
+   cts-p16     8      415b9bd   clock tree    +0.05   0.00    +0.12  --        --        --
+   grt-p16     8      415b9bd   global route  +0.05   0.00    +0.06  0         --        --
+   base-p16    8      6fad969   signoff-13    +0.25   0.00    +0.06  0         0         913,955
+   120-p16     8      6fad969   signoff-13    +0.07   0.00    +0.06  0         0         913,968
    ==========  =====  ========  ============  ======  ======  =====  ========  ========  =============
 
 The global route overflows of grt-1 to grt-4 are after two congestion
@@ -75,6 +79,11 @@ The rows base-1.0 and 120-1.0 are the two revisions of release 1.0, built
 and signed off together by one ``make signoff`` from a clean clone. They
 equal the base and eco-120-1 rows cell for cell.
 
+The rows cts-p16 to 120-p16 are the clock tree built for power. Cts-p16 and
+grt-p16 ran on release 1.0's placed database, and base-p16 and 120-p16 are
+one ``make signoff`` from a clean clone, which failed only on the clock slew
+at the registers (record "Clock tree for power").
+
 The records below explain the runs that decided something.
 
 .. toctree::
@@ -90,3 +99,4 @@ The records below explain the runs that decided something.
    eco_120
    release
    release_1_0_1
+   clock_power

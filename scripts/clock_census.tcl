@@ -177,6 +177,23 @@ foreach entry $sinks {
 }
 puts [format "clock_census: worst clock slew %.3f ns at %s" $worst_slew $worst_pin]
 
+# Report the slew at the registers' clock pins
+set register_slew 0.0
+set register_pin ""
+set over 0
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if { $slew > 0.15 } {
+    incr over
+  }
+  if { $slew > $register_slew } {
+    set register_slew $slew
+    set register_pin [get_full_name $pin]
+  }
+}
+puts [format "clock_census: worst register clock pin slew %.3f ns at %s, %d pins over 0.15 ns" \
+  $register_slew $register_pin $over]
+
 # Estimate power with the workload's activity
 # Annotate every pin that the activity file names, and let the tool carry the activity
 # through the cells that it does not name, such as a new tree's buffers. The file
