@@ -20,20 +20,31 @@ window blue, code store cyan). Fill cells are drawn grey.
 
 ## Status
 
-Release 1.0.1 is the release 1.0 layouts with a hand-off package that chip
-integration can take as it is. Both revisions are **signed off**, the base
-at 115.2 MHz and the timing ECO at 120 MHz. Release 1.0 is commit 0db006b.
-Run signoff-12, a full `make signoff` from a clean clone of that commit with
-an empty home folder, rebuilt both layouts and gave SIGNOFF PASS on
-`signoff/acq.toml` and on `signoff/acq_eco.toml`, and the project's own
-checks passed on both layouts (20 of 20). The `signoff run --release` runs on
-that build, release-1.0-base and release-1.0-120, gave SIGNOFF PASS on both
-configurations. Release 1.0.1 changes no file that `make signoff` reads. Its
-commits add the hand-off constraints, netlist and package (`make handoff`),
-the readings for the integration notes (`make readings`), records and
-documents, so the figures of signoff-12 stand for it. `make handoff` ran on
-the release build (record "Release 1.0.1"). The figures below come from
-signoff-12 unless a row names another run.
+Release 1.0.1 (commit 9cd23eb) is the signed-off release. It is the release
+1.0 layouts with a hand-off package that chip integration can take as it is.
+Both revisions are **signed off**, the base at 115.2 MHz and the timing ECO
+at 120 MHz. Release 1.0 is commit 0db006b. Run signoff-12, a full
+`make signoff` from a clean clone of that commit with an empty home folder,
+rebuilt both layouts and gave SIGNOFF PASS on `signoff/acq.toml` and on
+`signoff/acq_eco.toml`, and the project's own checks passed on both layouts
+(20 of 20). The `signoff run --release` runs on that build, release-1.0-base
+and release-1.0-120, gave SIGNOFF PASS on both configurations. Release 1.0.1
+changes no file that `make signoff` reads, so the figures of signoff-12
+stand for it, and `make handoff` ran on the release build (record "Release
+1.0.1"). The table gives signoff-12's figures unless a row names another run.
+
+Release 1.1, a new implementation of the same netlist with a clock tree built
+for power, is **in progress and not signed off**. Later commits change the
+clock tree scripts, so `make layout` now builds that implementation, and
+release 1.0's layouts are rebuilt from commit 0db006b. Run signoff-13, a
+clean `make signoff` of commit 6fad969, met both power goals, 45.97 mW
+against 46.6 mW for the base and 47.87 mW against 48.5 mW at 120 MHz (16%
+below release 1.0), kept the outline, pins, SRAMs and grid of release 1.0,
+and passed every other check but one. 316 register clock pins had more than
+the 150 ps of slew that sign-off allows at the typical corner, which
+`signoff/pending` lists. The flow now sharpens those leaves, which was seen
+at the clock tree but has not been signed off (record "Clock tree for
+power").
 
 | Target | Specification | Base, 115.2 MHz | 120 MHz revision | Runs |
 | --- | --- | --- | --- | --- |
@@ -54,6 +65,7 @@ signoff-12 unless a row names another run.
 | LVS | clean | 10 of 10 items pass | 10 of 10 items pass | signoff-12 |
 | DRC (KLayout decks) | clean | no marker from 590 rules of the main decks | no marker | signoff-12 |
 | Static IR drop, slow | 3% per rail, base 2.85% | VDD 1.32 mV (0.12%), VSS 0.72 mV (0.07%), at 54.8 mW | VDD 1.38 mV (0.13%), VSS 0.74 mV (0.07%), at 57.1 mW | signoff-12 |
+| Power, slow corner, workload | release 1.1 goal: at most 46.6 mW and 48.5 mW | 54.8 mW (clock 16.4); 45.97 mW (clock 7.8) in signoff-13 | 57.1 mW (clock 17.0); 47.87 mW (clock 8.1) in signoff-13 | signoff-12, signoff-13 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | signoff-12 |
 | Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | signoff-12 |
 | Scan shift, four-state reset, floorplan, TopMetal2, feed points, clock reports | pass | pass on the final layout | pass, with the ECO count and the frozen outline, pins, SRAMs and grid | signoff-12 |
@@ -73,10 +85,14 @@ The die outline is fixed at 1954.07 x 3114.515 um (1.59:1, 6.09 mm2), with a
 core of 10.08, 11.34 to 1944.0, 3103.38 um, the outline that 52% starting
 utilization gave. `flow/config.mk` sets it as `DIE_AREA` and `CORE_AREA`.
 
-The base revision is frozen at commit 2c17c84, which signoff-9 signed off.
-Its RTL, constraints (`constraints/acq_func.sdc`, `constraints/acq_shift.sdc`)
-and flow scripts (`flow/`, apart from `flow/eco_120.tcl`) build the base
-database, and later commits leave them as they are. `make layout` rebuilds the
+The base revision of release 1.0 is frozen at commit 2c17c84, which
+signoff-9 signed off. Its RTL, constraints (`constraints/acq_func.sdc`,
+`constraints/acq_shift.sdc`) and flow scripts (`flow/`, apart from
+`flow/eco_120.tcl`) build the base database, and every commit up to release
+1.0.1 leaves them as they are. Release 1.1 changes the clock tree scripts
+(`flow/cts_pre.tcl`, `flow/cts_post.tcl`, `flow/config.mk`) and the guard
+of the hold and pin ECO (`flow/eco.tcl`), and will be frozen again once it is
+signed off. `make layout` rebuilds the
 base into the variant `base_eco`, and the 120 MHz revision starts from its
 final netlist and database:
 
@@ -177,6 +193,18 @@ Open:
   cells (integration notes, "Decoupling"). It would need decap cells placed
   before detailed routing and a dynamic drop analysis with the workload's
   activity and the chip's package.
+* Release 1.1, the clock tree for power (record "Clock tree for power"). The
+  tree builder had put the kit's largest buffer everywhere. The zone and gated
+  trees now use small buffers, sized up by the registers below them, the
+  small clock gates drive their registers through one buffer, and the banks
+  hang on the trunk. Signoff-13 met the power goals and failed only the clock
+  slew at 316 register pins at the typical corner. The fix in
+  `flow/cts_post.tcl` was seen at the clock tree only. A clean `make signoff`,
+  the release runs and `make handoff` of release 1.1 are still to do.
+* Between 63% and 72% of the hold delay cells are margin: on the final base
+  the slack would spare 1,383 of 2,205 cells in release 1.0 and 1,340 of
+  1,862 with the new tree (`scripts/delay_cells.tcl`), about 0.3 mW. No ECO
+  removes them yet.
 * The final count is far above the 30,000 estimate. The 4-lane build is only
   3.6% smaller and misses the throughput goal, so 8 lanes are kept (record
   "Sizing at first synthesis").
@@ -191,7 +219,7 @@ NumPy.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command (CI runs it through `.ci/run`): model tests, case regeneration, bench, coverage and mutants, the bench at 8.3333 ns, flow through global placement with the floorplan check, early sign-off |
-| `make signoff` | the full sign-off of both revisions (`RECORD=1` renews `runs/signoff.csv`): the flow from a clean build to GDS with both ECOs, `signoff run` on `signoff/acq.toml` and `signoff/acq_eco.toml`, and the project's own checks on both layouts (scan shift, four-state reset, floorplan and scan, clock insertion and skew at each corner, TopMetal2, feed points) and the ECO's cell count (`scripts/eco_count.py`) |
+| `make signoff` | the full sign-off of both revisions (`RECORD=1` renews `runs/signoff.csv`): the flow from a clean build to GDS with both ECOs, `signoff run` on `signoff/acq.toml` and `signoff/acq_eco.toml`, and the project's own checks on both layouts (scan shift, four-state reset, floorplan and scan, clock insertion and skew at each corner, TopMetal2, feed points), the base's outline, pins, SRAMs and grid against release 1.0's (`scripts/frame.py`, `runs/frame-1.0.json`) and the ECO's cell count (`scripts/eco_count.py`) |
 | `make layout` | synthesis to GDS in `build/flow` (stages: `synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`), then the hold and pin ECO (`make eco`) into the variant `base_eco`, the base's final layout, and the 120 MHz timing ECO (`make eco-120`) into `base_120` |
 | `make views` | the hand-off views of both revisions in `build/handoff/base_eco` and `build/handoff/base_120`: GDS, abstract LEF with antenna values on each signal pin (`scripts/lef_antenna.py`), Liberty at each corner (each written in a session of its own and checked against the flat timing by `scripts/check_views.tcl`), the netlist with its antenna diodes, SPEF at each corner, and each mode's self-contained SDC at each corner, checked port by port against the sign-off's slacks (`scripts/check_sdc.tcl`); it needs the results of `make signoff` |
 | `make handoff RUN=NAME` | the views, and beside them each revision's database and DEF, the sign-off report and the end of its log, the own checks' logs, the ECO count and a SHA-256 manifest naming the commit and the run |
