@@ -218,8 +218,8 @@ pin slower than 0.2 ns at the slow corner, with wires estimated from
 placement, from ``sg13g2_buf_2`` to ``sg13g2_buf_4`` and on, up to three
 times. At the clock tree (p17) it made 76 steps, and
 ``scripts/clock_census.tcl`` then finds no register clock pin over 150 ps at
-the typical corner, against 376 for p16 by the same estimate, which read
-more than sign-off's 316. Only the 32 SRAM clock pins, which sign-off does
+the typical corner (the worst reads 143 ps), against 376 for p16 by the same
+estimate, which read more than sign-off's 316. Only the 32 SRAM clock pins, which sign-off does
 not hold to that limit and which release 1.0 drove the same way, read up to
 297 ps. The estimate of p17 is 45.55 mW, against 45.52 mW for p16. No
 ``make signoff`` has run on this change yet, and ``signoff/pending`` lists
