@@ -39,12 +39,12 @@ clock tree scripts, so `make layout` now builds that implementation, and
 release 1.0's layouts are rebuilt from commit 0db006b. Run signoff-13, a
 clean `make signoff` of commit 6fad969, met both power goals, 45.97 mW
 against 46.6 mW for the base and 47.87 mW against 48.5 mW at 120 MHz (16%
-below release 1.0), kept the outline, pins, SRAMs and grid of release 1.0,
-and passed every other check but one. 316 register clock pins had more than
-the 150 ps of slew that sign-off allows at the typical corner, which
-`signoff/pending` lists. The flow now sharpens those leaves, which was seen
-at the clock tree but has not been signed off (record "Clock tree for
-power").
+below release 1.0), and kept the outline, pins, SRAMs and grid of release
+1.0. It failed one check of the command: 316 register clock pins had more
+than the 150 ps of slew that sign-off allows at the typical corner, which
+`signoff/pending` lists. The flow now steps up the buffers that drive those
+pins, which was seen at the clock tree but has not been signed off (record
+"Clock tree for power").
 
 | Target | Specification | Base, 115.2 MHz | 120 MHz revision | Runs |
 | --- | --- | --- | --- | --- |
