@@ -221,7 +221,8 @@ times. At the clock tree (p17) it made 76 steps, and
 the typical corner (the worst reads 143 ps), against 376 for p16 by the same
 estimate, which read more than sign-off's 316. Only the 32 SRAM clock pins, which sign-off does
 not hold to that limit and which release 1.0 drove the same way, read up to
-297 ps. The estimate of p17 is 45.55 mW, against 45.52 mW for p16. No
-``make signoff`` has run on this change yet, and ``signoff/pending`` lists
-the failed item until one passes.
+297 ps. The estimate of p17 is 45.55 mW, against 45.52 mW for p16. Global routing
+of p17 had no overflow (4,912,524 um of wire), and setup and hold after its
+repair were +0.050 and +0.054 ns. No ``make signoff`` has run on this change
+yet, and ``signoff/pending`` lists the failed item until one passes.
 
