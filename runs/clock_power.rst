@@ -223,6 +223,10 @@ estimate, which read more than sign-off's 316. Only the 32 SRAM clock pins, whic
 not hold to that limit and which release 1.0 drove the same way, read up to
 297 ps. The estimate of p17 is 45.55 mW, against 45.52 mW for p16. Global routing
 of p17 had no overflow (4,912,524 um of wire), and setup and hold after its
-repair were +0.050 and +0.054 ns. No ``make signoff`` has run on this change
-yet, and ``signoff/pending`` lists the failed item until one passes.
+repair were +0.050 and +0.054 ns. Its detailed routing ended with no
+violation and no antenna. Extracted by ``scripts/extract.tcl`` and read at the
+typical corner, the routed p17 has no register clock pin over 150 ps, with
+the worst at 137 ps, and only 2 SRAM clock pins over it. The margin is thin,
+13 ps. No ``make signoff`` has run on this change yet, and
+``signoff/pending`` lists the failed item until one passes.
 
