@@ -43,7 +43,7 @@ below release 1.0), and kept the outline, pins, SRAMs and grid of release
 1.0. It failed one check of the command: 316 register clock pins had more
 than the 150 ps of slew that sign-off allows at the typical corner, which
 `signoff/pending` lists. The flow now steps up the buffers that drive those
-pins, which was seen at the clock tree but has not been signed off (record
+pins, which was seen on a routed trial but has not been signed off (record
 "Clock tree for power").
 
 | Target | Specification | Base, 115.2 MHz | 120 MHz revision | Runs |
