@@ -230,3 +230,22 @@ the worst at 137 ps, and only 2 SRAM clock pins over it. The margin is thin,
 13 ps. No ``make signoff`` has run on this change yet, and
 ``signoff/pending`` lists the failed item until one passes.
 
+.. table:: The p17 tree at the clock tree step, wires estimated from placement
+
+   ========================================  ============  ============  ============
+   Figure                                    Slow          Typical       Fast
+   ========================================  ============  ============  ============
+   ``clk`` insertion, min / mean / max (ns)  0.59 / 3.01   0.39 / 2.16   0.28 / 1.66
+                                             / 3.96        / 2.87        / 2.24
+   ``tb_clk`` insertion, min / max (ns)      0.73 / 0.84   0.50 / 0.57   0.35 / 0.41
+   worst slew on the tree (ns)               0.78          0.75          0.73
+   worst register clock pin slew (ns)        0.32          0.30          0.29
+   pins over 150 ps                          710           16            16
+   ========================================  ============  ============  ============
+
+The worst slew on the tree lies at the input of street 1's zone tap, at the
+end of the trunk's longest wire, and changes little with the corner because
+the wire dominates it. The worst register clock pin at every corner is an SRAM
+clock pin, and the 16 pins over 150 ps at the typical corner are all SRAM
+clock pins. The census does not list the pins over 150 ps at the fast corner. The ``clk`` minimum is the port registers' short tree.
+
