@@ -121,17 +121,50 @@ hold in shift mode.
 The 120 MHz revision keeps every share. Its ECO resizes cells on data paths
 only, so the clock arrivals below hold for both revisions.
 
-.. table:: Clock arrival on the final layout (signoff-9), slow corner, extracted
+Release 1.1 changed the clock tree inside the block, and with it the slack
+that the block leaves inside each share and its clock-to-output times. The
+tables give the base revision's figures in func mode from the sign-off's
+timing of the final layout, which the hand-off SDCs reproduce. Time the chip
+with the views of the release that you use.
+
+.. table:: Worst port slack inside the shares, func mode, base revision (ns)
+
+   =============  ======  ============  ============  ============  ============
+   Ports          Check   Slow, 1.0     Slow, 1.1     Fast, 1.0     Fast, 1.1
+   =============  ======  ============  ============  ============  ============
+   ``smp_*``      setup   1.346         1.383         2.214         2.224
+   ``smp_*``      hold    0.535         0.554         0.184         0.189
+   ``rpt_*``      setup   2.147         1.585         3.598         3.440
+   ``rpt_*``      hold    0.719         1.255         0.234         0.305
+   ``scan_*``     setup   0.492         0.664         3.212         3.244
+   ``scan_*``     hold    0.541         0.572         0.202         0.186
+   =============  ======  ============  ============  ============  ============
+
+.. table:: Clock-to-output at the pins, base revision, latest and earliest (ns)
+
+   ================  ==============  ==============  ==============  ==============
+   Output            Slow, 1.0       Slow, 1.1       Fast, 1.0       Fast, 1.1
+   ================  ==============  ==============  ==============  ==============
+   ``smp_ready``     1.090, 1.052    1.073, 1.037    0.448, 0.434    0.442, 0.428
+   ``rpt_valid``     1.213, 1.162    1.165, 1.119    0.511, 0.493    0.488, 0.470
+   ``rpt_data[0]``   1.580, 1.559    1.567, 1.544    0.683, 0.677    0.670, 0.663
+   ``rpt_data[63]``  1.691, 1.658    1.726, 1.686    0.712, 0.700    0.713, 0.699
+   ================  ==============  ==============  ==============  ==============
+
+.. table:: Clock arrival on the final layout of release 1.1 (signoff-14), slow corner, extracted
 
    ========================  ===================================================
    Pins                      Clock arrival
    ========================  ===================================================
-   sample and report ports   by 1.30 ns, within the specification's 1.9 ns limit
-   rest of the ``clk`` tree  mean 2.40 ns, 0.62 ns to 3.03 ns
-   SRAM clock pins           1.28 ns to 1.58 ns, 0.72 ns to 0.75 ns ahead of
+   sample and report ports   by 1.27 ns, within the specification's 1.9 ns limit
+   all ``clk`` registers     mean 2.50 ns, 0.59 ns to 3.19 ns
+   SRAM clock pins           1.23 ns to 1.59 ns, 0.84 ns to 0.85 ns ahead of
                              their street's registers on average
-   ``tb_clk`` registers      0.58 ns to 0.61 ns
+   ``tb_clk`` registers      0.71 ns to 0.74 ns
    ========================  ===================================================
+
+Against release 1.0, the ``tb_clk`` registers are clocked about 0.13 ns
+later and the ``clk`` registers 0.1 ns later on average.
 
 Views
 -----
@@ -164,7 +197,7 @@ with the flat timing of the layout at that corner, and ``make views`` stops if
 they differ by more than 0.02 ns.
 
 Use the netlist and SPEF together for flat timing. The netlist carries the
-245 antenna diodes, because the SPEF names them on their nets. A netlist
+203 antenna diodes of release 1.1, because the SPEF names them on their nets. A netlist
 without them makes a timing tool drop the extracted wires of those nets, which
 moved one scan output by 0.32 ns in a trial.
 
@@ -287,18 +320,18 @@ dynamic drop analysis has been run, so provide decoupling near the block from
 the chip and include the block in your dynamic drop analysis. The figures
 below tell you what the block draws and what its free rows could hold.
 
-.. table:: Decoupling figures of the base revision, slow corner (signoff-12 layout)
+.. table:: Decoupling figures of the base revision, slow corner (release 1.1, signoff-14 layout)
 
    ================================================  ================================
    Quantity                                          Value
    ================================================  ================================
-   switched capacitance per cycle, P / (V^2 f)       407 pF at 54.7 mW dynamic power
-   charge per cycle, P / (V f)                       440 pC
+   switched capacitance per cycle, P / (V^2 f)       342 pF at 45.9 mW dynamic power
+   charge per cycle, P / (V f)                       369 pC
    ``sg13g2_decap_8``, ``sg13g2_decap_4``            33.8 fF, 17.1 fF (2.7 and 2.4 fF
                                                      per um2 of cell)
-   filler area in the block                          2.48 mm2 in 693,348 cells
-   decoupling if that filler were decap cells        6.4 nF, 15.7 times the switched
-                                                     capacitance, with 37 uW leakage
+   filler area in the block                          2.57 mm2 in 715,964 cells
+   decoupling if that filler were decap cells        6.6 nF, 19.3 times the switched
+                                                     capacitance, with 38 uW leakage
    ================================================  ================================
 
 The cell capacitances come from an AC simulation of the kit's cell netlists
@@ -327,28 +360,28 @@ therefore does not run the density rules.
    ==========================  ==========================================================
 
 Plan the fill from the block's own density in the table below. It is read
-from the base's final GDS of release 1.0 (signoff-12), flattened with the
+from the base's final GDS of release 1.1 (signoff-14), flattened with the
 SRAMs and cells, over the whole die and over windows of 800 um stepped by
 400 um. The limits are the kit's density rules as the SG13G2 Open Source
 Layout Rules give them, in sections 5.6 (Activ:filler), 5.9
 (GatPoly:filler), 5.16 to 5.18 (Metal1, Metal2 to Metal5 and their filler),
 5.22 (TopMetal1) and 5.25 (TopMetal2). Windows of GatPoly and TopMetal have
 no rule in the kit and use the same 800 um. The kit's own density deck, run
-once on the same GDS, gave the same figures to 0.04 points and flagged the
-same lowest windows.
+once on release 1.0's GDS, gave the same figures to 0.04 points and flagged
+the same lowest windows. It was not run again on release 1.1's.
 
 .. table:: Layer density of the block, base revision
 
    ==========  ==========  ==============  =============  ==================  =================
    Layer       Whole die   Window min      Window max     Kit, whole chip     Kit, window
    ==========  ==========  ==============  =============  ==================  =================
-   Activ       31.7%       25.4%           37.5%          35% to 55%          25% to 65%
-   GatPoly     19.9%       18.6%           22.0%          at least 15%        none
-   Metal1      26.6%       17.6%           34.6%          35% to 60%          25% to 75%
+   Activ       31.3%       25.4%           37.3%          35% to 55%          25% to 65%
+   GatPoly     19.8%       18.5%           22.0%          at least 15%        none
+   Metal1      26.2%       17.6%           34.4%          35% to 60%          25% to 75%
    Metal2      19.8%       8.7%            34.2%          35% to 60%          25% to 75%
-   Metal3      22.6%       7.9%            39.9%          35% to 60%          25% to 75%
-   Metal4      22.0%       5.8%            38.8%          35% to 60%          25% to 75%
-   Metal5      12.5%       11.3%           15.7%          35% to 60%          25% to 75%
+   Metal3      22.6%       8.0%            39.9%          35% to 60%          25% to 75%
+   Metal4      21.9%       5.8%            38.8%          35% to 60%          25% to 75%
+   Metal5      12.4%       11.2%           15.7%          35% to 60%          25% to 75%
    TopMetal1   10.4%       10.4%           11.0%          25% to 70%          none
    TopMetal2   0%          0%              0%             25% to 70%          none
    ==========  ==========  ==============  =============  ==================  =================
@@ -428,20 +461,22 @@ latest (or earliest) arrival, the load's setup or recovery time (or hold or
 removal time) and its clock insertion, at the slow and fast corners of both
 revisions' final layouts, with the sign-off's parasitics and derates.
 
-.. table:: Test control timing at the pins, release 1.0 layouts (signoff-12)
+.. table:: Test control timing at the pins, release 1.1 layouts (signoff-14)
 
    ===============  ============  ==================  ===================  ==================
    Control          Corner        Latest arrival      Settle before edge   Hold after edge
    ===============  ============  ==================  ===================  ==================
-   ``scan_en``      slow          6.19 ns             5.71 ns              0.77 ns
-   ``scan_en``      fast          2.21 ns             1.97 ns              0.49 ns
-   ``test_mode``    slow          7.01 ns at a reset  6.14 ns              0.06 ns
-   ``test_mode``    fast          2.48 ns at a reset  2.12 ns              0.31 ns
+   ``scan_en``      slow          6.29 ns             5.77 ns              0.86 ns
+   ``scan_en``      fast          2.24 ns             2.00 ns              0.51 ns
+   ``test_mode``    slow          6.64 ns at a reset  5.80 ns              0.28 ns
+   ``test_mode``    fast          2.38 ns at a reset  2.03 ns              0.32 ns
    ===============  ============  ==================  ===================  ==================
 
 Change ``scan_en`` and ``test_mode`` at least 6.2 ns before the next clock
-edge and hold them at least 0.8 ns after the last one. Both revisions give the
-same figures within 2 ps. The figures count from the input of the
+edge and hold them at least 0.9 ns after the last one. Both revisions give the
+same figures within 2 ps. Release 1.0 needed 6.14 ns before an edge and
+0.77 ns after it, so a tester program written for release 1.0 must hold
+``scan_en`` 0.1 ns longer after an edge. The figures count from the input of the
 ``sg13g2_buf_4`` that the constraints assume at every input, clocks included,
 and leave out clock uncertainty. ``scripts/control_arrival.tcl`` prints them
 for one layout and corner.

@@ -227,8 +227,7 @@ repair were +0.050 and +0.054 ns. Its detailed routing ended with no
 violation and no antenna. Extracted by ``scripts/extract.tcl`` and read at the
 typical corner, the routed p17 has no register clock pin over 150 ps, with
 the worst at 137 ps, and only 2 SRAM clock pins over it. The margin is thin,
-13 ps. No ``make signoff`` has run on this change yet, and
-``signoff/pending`` lists the failed item until one passes.
+13 ps.
 
 .. table:: The p17 tree at the clock tree step, wires estimated from placement
 
@@ -248,4 +247,35 @@ end of the trunk's longest wire, and changes little with the corner because
 the wire dominates it. The worst register clock pin at every corner is an SRAM
 clock pin, and the 16 pins over 150 ps at the typical corner are all SRAM
 clock pins. The census does not list the pins over 150 ps at the fast corner. The ``clk`` minimum is the port registers' short tree.
+
+Sign-off of the sharpened tree
+------------------------------
+
+Run signoff-14, a clean ``make signoff`` with the tree of p17, passed on both
+configurations (record "Release 1.1"). Its global route equalled p17's guide
+for guide, and the clock slew at the registers read as the routed trial had::
+
+   pass slew/func/typ_1p20V_25C: 137.31 ps (at most 150), u_code_store/g_byte[37].chips[6]$_DFF_PN0_/CLK; 0 of 7211 pins over
+
+.. table:: The new tree from its first sign-off (signoff-13) to the release (signoff-14), base revision
+
+   ===================================  ==============  ==============
+   Figure                               signoff-13      signoff-14
+   ===================================  ==============  ==============
+   register clock pins over 150 ps,     316             0
+   typical
+   worst register clock pin slew,       313             137
+   typical (ps)
+   power, slow, workload (mW)           45.97           45.98
+   of it clock (mW)                     7.79            7.82
+   setup, func, slow (ns)               +0.253          +0.355
+   hold, func, fast (ns)                +0.061          +0.046
+   port skew (ns)                       0.417           0.426
+   standard cells, fill aside           54,333          54,332
+   ===================================  ==============  ==============
+
+The 76 stepped-up buffers cost 0.03 mW at the clock group. The placed
+database ahead of the tree is the same file in release 1.0, signoff-13 and
+signoff-14, so the other figures moved only with the repair and routing
+after the tree.
 

@@ -44,6 +44,9 @@ detailed placement.
    grt-p16     8      415b9bd   global route  +0.05   0.00    +0.06  0         --        --
    base-p16    8      6fad969   signoff-13    +0.25   0.00    +0.06  0         0         913,955
    120-p16     8      6fad969   signoff-13    +0.07   0.00    +0.06  0         0         913,968
+   grt-p17     8      40f2ced   global route  +0.05   0.00    +0.05  0         --        --
+   base-1.1    8      03f6ad2   signoff-14    +0.35   0.00    +0.05  0         0         914,490
+   120-1.1     8      03f6ad2   signoff-14    +0.06   0.00    +0.05  0         0         914,496
    ==========  =====  ========  ============  ======  ======  =====  ========  ========  =============
 
 The global route overflows of grt-1 to grt-4 are after two congestion
@@ -83,6 +86,10 @@ The rows cts-p16 to 120-p16 are the clock tree built for power. Cts-p16 and
 grt-p16 ran on release 1.0's placed database, and base-p16 and 120-p16 are
 one ``make signoff`` from a clean clone, which failed only on the clock slew
 at the registers (record "Clock tree for power").
+Grt-p17 is the tree with the slow leaves stepped up, on the same placed
+database. The rows base-1.1 and 120-1.1 are the two revisions of release 1.1,
+built and signed off together by one ``make signoff`` from a clean clone,
+whose flow ran at be2bfef with the same flow scripts (record "Release 1.1").
 
 The records below explain the runs that decided something.
 
@@ -100,3 +107,4 @@ The records below explain the runs that decided something.
    release
    release_1_0_1
    clock_power
+   release_1_1

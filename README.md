@@ -11,64 +11,60 @@ timing ECO takes it to 120 MHz.
 
 ![Layout: SRAM field with four streets in the north-east, logic in the west strip and south band](runs/layout.png)
 
-The picture shows the final database of the base revision (run ECO-4,
-signed off in signoff-9 and again in signoff-12): the 16 SRAMs (dark blue)
-in their 2 x 8 field, the street logic (orange) in the 128 um streets between
-each facing pair, the detector (purple) and report queue (grey) in the west
-strip, and the front end in the south band (lanes green, DFT pink, energy red,
-window blue, code store cyan). Fill cells are drawn grey.
+The picture shows the final database of the base revision of release 1.1
+(run signoff-14): the 16 SRAMs (dark blue) in their 2 x 8 field, the street
+logic (orange) in the 128 um streets between each facing pair, the detector
+(purple) and report queue (grey) in the west strip, and the front end in the
+south band (lanes green, DFT pink, energy red, window blue, code store cyan).
+Fill cells are drawn grey.
 
 ## Status
 
-Release 1.0.1 (commit 9cd23eb) is the signed-off release. It is the release
-1.0 layouts with a hand-off package that chip integration can take as it is.
-Both revisions are **signed off**, the base at 115.2 MHz and the timing ECO
-at 120 MHz. Release 1.0 is commit 0db006b. Run signoff-12, a full
-`make signoff` from a clean clone of that commit with an empty home folder,
-rebuilt both layouts and gave SIGNOFF PASS on `signoff/acq.toml` and on
-`signoff/acq_eco.toml`, and the project's own checks passed on both layouts
-(20 of 20). The `signoff run --release` runs on that build, release-1.0-base
-and release-1.0-120, gave SIGNOFF PASS on both configurations. Release 1.0.1
-changes no file that `make signoff` reads, so the figures of signoff-12
-stand for it, and `make handoff` ran on the release build (record "Release
-1.0.1"). The table gives signoff-12's figures unless a row names another run.
+Release 1.1 (commit 73ab348) is the signed-off release, and it replaces
+release 1.0 with the same outline, pins, SRAM places and supply grid. It is a
+new implementation of release 1.0's frozen netlist with a clock tree built
+for power, which takes 16% less power in both revisions. Both revisions are
+**signed off**, the base at 115.2 MHz and the timing ECO at 120 MHz. Run
+signoff-14, a full `make signoff` from a clean clone with an empty home
+folder, rebuilt both layouts and gave SIGNOFF PASS on `signoff/acq.toml` and
+on `signoff/acq_eco.toml`, and the project's own checks passed on both
+layouts (21 of 21), among them the comparison of the base's outline, pins,
+SRAMs and grid with release 1.0's. The `signoff run --release` runs on that
+build gave SIGNOFF PASS on both configurations, and `make handoff` ran on it
+(record "Release 1.1"). The chip's floorplan and release 1.0's abstract stay
+valid for placement and routing, since the outline and pins are the same and
+release 1.0's blockages cover release 1.1's. The timing and power views
+change, and so do the antenna values on the abstract's pins, which come from
+the new layout. The table gives signoff-14's figures unless a row names
+another run.
 
-Release 1.1, a new implementation of the same netlist with a clock tree built
-for power, is **in progress and not signed off**. Later commits change the
-clock tree scripts, so `make layout` now builds that implementation, and
-release 1.0's layouts are rebuilt from commit 0db006b. Run signoff-13, a
-clean `make signoff` of commit 6fad969, met both power goals, 45.97 mW
-against 46.6 mW for the base and 47.87 mW against 48.5 mW at 120 MHz (16%
-below release 1.0), and kept the outline, pins, SRAMs and grid of release
-1.0. It failed one check of the command: 316 register clock pins had more
-than the 150 ps of slew that sign-off allows at the typical corner, which
-`signoff/pending` lists. The flow now steps up the buffers that drive those
-pins, which was seen on a routed trial but has not been signed off (record
-"Clock tree for power").
+Release 1.0 (commit 0db006b, run signoff-12) and release 1.0.1 (commit
+9cd23eb, its hand-off package) stay reproducible from their commits.
 
 | Target | Specification | Base, 115.2 MHz | 120 MHz revision | Runs |
 | --- | --- | --- | --- | --- |
 | Sustained throughput | at most 16 cycles a sample | 16 | 16 | bench workload |
-| Setup, func | met at every corner | +0.219 ns at slow, TNS 0 | +0.050 ns at slow at 8.3333 ns, TNS 0 | signoff-12 |
-| Hold, func | met at every corner | +0.108, +0.078, +0.039 ns at slow, typical, fast | +0.107, +0.078, +0.039 ns | signoff-12 |
-| Setup, shift | 40 ns met | +1.269 ns at slow | +1.269 ns at slow | signoff-12 |
-| Hold, shift | met | +0.108 ns at slow, +0.039 ns at fast; output hold +1.209 ns | +0.108 ns at slow, +0.039 ns at fast; output hold +1.209 ns | signoff-12 |
-| Port registers' clock, slow | by 1.9 ns | 1.30 ns at the latest | 1.30 ns at the latest | clock reports, signoff-12 |
-| Bank clock lead, slow | about 0.8 ns | 0.73, 0.74, 0.75, 0.72 ns by street | 0.73, 0.74, 0.75, 0.72 ns | clock reports, signoff-12 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst SRAM pin slew 0.498 ns of 0.595 ns, SRAM load 51.9 fF of 64 fF | met, the same worst pins | signoff-12 |
-| Port skew | 0.5 ns | 0.430 ns | 0.429 ns | signoff-12 |
+| Setup, func | met at every corner | +0.355 ns at slow, TNS 0 | +0.059 ns at slow at 8.3333 ns, TNS 0 | signoff-14 |
+| Hold, func | met at every corner | +0.155, +0.113, +0.046 ns at slow, typical, fast | +0.155, +0.112, +0.046 ns | signoff-14 |
+| Setup, shift | 40 ns met | +1.628 ns at slow | +1.628 ns at slow | signoff-14 |
+| Hold, shift | met | +0.155 ns at slow, +0.046 ns at fast | +0.155 ns at slow, +0.046 ns at fast | signoff-14 |
+| Port registers' clock, slow | by 1.9 ns | 1.27 ns at the latest | 1.27 ns at the latest | clock reports, signoff-14 |
+| Bank clock lead, slow | about 0.8 ns | 0.85, 0.84, 0.85, 0.84 ns by street | 0.85, 0.84, 0.85, 0.84 ns | clock reports, signoff-14 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst SRAM pin slew 0.484 ns of 0.595 ns, SRAM load 53.1 fF of 64 fF | met, the same worst pins | signoff-14 |
+| Clock slew at the registers, typical | sign-off's 150 ps | 137 ps | 137 ps | signoff-14 |
+| Port skew | 0.5 ns | 0.426 ns | 0.427 ns | signoff-14 |
 | Starting utilization | 52% | 52.0% | frozen | place-3 |
-| Outline | fixed at RTL freeze, at most 6,086,000 um2 | 1954.07 x 3114.515 um (6,085,980 um2) | the same, compared by `scripts/eco_count.py` | signoff-12 |
-| Standard cells | about 30,000 placed (estimate) | 55,509 final, fill aside | 55,509, 7 of them resized | signoff-12 |
-| ECO share | at most 4% added, resized or moved | | 7 cells (0.013%) by `scripts/eco_count.py`, 0.018% by the command's formula | signoff-12 |
-| Router violations, antennas | none | 0, 0 | 0, 0 | signoff-12 |
-| LVS | clean | 10 of 10 items pass | 10 of 10 items pass | signoff-12 |
-| DRC (KLayout decks) | clean | no marker from 590 rules of the main decks | no marker | signoff-12 |
-| Static IR drop, slow | 3% per rail, base 2.85% | VDD 1.32 mV (0.12%), VSS 0.72 mV (0.07%), at 54.8 mW | VDD 1.38 mV (0.13%), VSS 0.74 mV (0.07%), at 57.1 mW | signoff-12 |
-| Power, slow corner, workload | release 1.1 goal: at most 46.6 mW and 48.5 mW | 54.8 mW (clock 16.4); 45.97 mW (clock 7.8) in signoff-13 | 57.1 mW (clock 17.0); 47.87 mW (clock 8.1) in signoff-13 | signoff-12, signoff-13 |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | signoff-12 |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | signoff-12 |
-| Scan shift, four-state reset, floorplan, TopMetal2, feed points, clock reports | pass | pass on the final layout | pass, with the ECO count and the frozen outline, pins, SRAMs and grid | signoff-12 |
+| Outline | fixed at RTL freeze, at most 6,086,000 um2 | 1954.07 x 3114.515 um (6,085,980 um2), equal to release 1.0's with its pins, SRAMs and grid | the same, compared by `scripts/eco_count.py` | signoff-14 |
+| Standard cells | about 30,000 placed (estimate) | 54,332 final, fill aside | 54,332, 2 of them resized | signoff-14 |
+| ECO share | at most 4% added, resized or moved | | 2 cells (0.004%) by `scripts/eco_count.py` and by the command's formula | signoff-14 |
+| Router violations, antennas | none | 0, 0 | 0, 0 | signoff-14 |
+| LVS | clean | 10 of 10 items pass | 10 of 10 items pass | signoff-14 |
+| DRC (KLayout decks) | clean | no marker from the main decks | no marker | signoff-14 |
+| Static IR drop, slow | 3% per rail, base 2.85% | VDD 1.42 mV (0.13%), VSS 0.66 mV (0.06%), at 46.0 mW | VDD 1.47 mV (0.14%), VSS 0.69 mV (0.06%), at 47.9 mW | signoff-14 |
+| Power, slow corner, workload | release 1.1 goal: at most 46.6 mW and 48.5 mW, 15% below release 1.0 | 45.98 mW (clock 7.82, sequential 16.71, combinational 13.44, SRAMs 8.02); release 1.0 54.80 mW | 47.88 mW (clock 8.14, sequential 17.40, combinational 13.99, SRAMs 8.35); release 1.0 57.06 mW | signoff-14, signoff-12 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | signoff-14 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | signoff-14 |
+| Scan shift, four-state reset, floorplan, TopMetal2, feed points, clock reports, frame | pass | pass on the final layout | pass, with the ECO count and the frozen outline, pins, SRAMs and grid | signoff-14 |
 
 DRC runs the kit's main decks (front end, back end, wells) without its extra
 rules, which `[decks] extra_rules = false` in `signoff/acq.common.toml` leaves
@@ -85,23 +81,21 @@ The die outline is fixed at 1954.07 x 3114.515 um (1.59:1, 6.09 mm2), with a
 core of 10.08, 11.34 to 1944.0, 3103.38 um, the outline that 52% starting
 utilization gave. `flow/config.mk` sets it as `DIE_AREA` and `CORE_AREA`.
 
-The base revision of release 1.0 is frozen at commit 2c17c84, which
-signoff-9 signed off. Its RTL, constraints (`constraints/acq_func.sdc`,
-`constraints/acq_shift.sdc`) and flow scripts (`flow/`, apart from
-`flow/eco_120.tcl`) build the base database, and every commit up to release
-1.0.1 leaves them as they are. Release 1.1 changes the clock tree scripts
-(`flow/cts_pre.tcl`, `flow/cts_post.tcl`, `flow/config.mk`) and the guard
-of the hold and pin ECO (`flow/eco.tcl`), and will be frozen again once it is
-signed off. `make layout` rebuilds the
-base into the variant `base_eco`, and the 120 MHz revision starts from its
-final netlist and database:
+The base revision of release 1.1 is frozen at commit 40f2ced, the last
+commit that changed `flow/`, and run signoff-14 signed it off. Its RTL,
+constraints (`constraints/acq_func.sdc`, `constraints/acq_shift.sdc`) and
+flow scripts (`flow/`, apart from `flow/eco_120.tcl`) build the base
+database. Against release 1.0 it changes only the clock tree scripts
+(`flow/cts_pre.tcl`, `flow/cts_post.tcl`, `flow/config.mk`) and the guard of
+the hold and pin ECO (`flow/eco.tcl`). `make layout` rebuilds the base into
+the variant `base_eco`, and the 120 MHz revision starts from its final
+netlist and database:
 
 * `build/flow/results/ihp-sg13g2/acq/base_eco/6_final.v`
 * `build/flow/results/ihp-sg13g2/acq/base_eco/6_final.odb`
 
-The run signoff-9 rebuilt route-4's database exactly (the same 55,434 cells in
-the same places, counted by `scripts/eco_count.py`), and the hold and pin ECO
-on it gave ECO-4.
+The base of release 1.0 was frozen at commit 2c17c84 and is rebuilt from
+commit 0db006b.
 
 ## Closed and open
 
@@ -161,8 +155,18 @@ Closed:
   153 clock nets whose wires carry their rule on more segments (record "Timing
   ECO at 120 MHz"). Only 22 of them changed because of the round.
 * The settling time of `scan_en` and `test_mode` (6.2 ns before a clock edge,
-  0.8 ns after), the block's layer density for the chip's fill, and its
-  decoupling figures, in `doc/integration.rst` (`make readings`).
+  0.9 ns after in release 1.1, 0.8 ns in release 1.0), the block's layer
+  density for the chip's fill, and its decoupling figures, in
+  `doc/integration.rst` (`make readings`).
+* Release 1.1, the clock tree for power (records "Clock tree for power" and
+  "Release 1.1"). The tree builder had put the kit's largest buffer
+  everywhere. The zone and gated trees now use small buffers, sized up by the
+  registers below them and stepped up where a register's clock pin is slow,
+  the small clock gates drive their registers through one buffer, and the
+  banks hang on the trunk. Power fell from 54.80 to 45.98 mW in the base and
+  from 57.06 to 47.88 mW at 120 MHz, within the goals of 46.6 and 48.5 mW.
+  Signoff-14 signed off both revisions, the 120 MHz ECO resized 2 cells, and
+  the release runs and `make handoff` ran on that build.
 
 Open:
 
@@ -188,23 +192,15 @@ Open:
 * The block has no decoupling cells, and no dynamic drop analysis has been
   run. Its free rows hold plain filler, which the flow places after detailed
   routing, where the kit's decap cells are not clean, and no run or document
-  gives another reason. The block switches about 407 pF a cycle at the slow
-  corner, and its 2.48 mm2 of filler could hold 6.4 nF of the kit's decap
+  gives another reason. The block switches about 342 pF a cycle at the slow
+  corner, and its 2.57 mm2 of filler could hold 6.6 nF of the kit's decap
   cells (integration notes, "Decoupling"). It would need decap cells placed
   before detailed routing and a dynamic drop analysis with the workload's
   activity and the chip's package.
-* Release 1.1, the clock tree for power (record "Clock tree for power"). The
-  tree builder had put the kit's largest buffer everywhere. The zone and gated
-  trees now use small buffers, sized up by the registers below them, the
-  small clock gates drive their registers through one buffer, and the banks
-  hang on the trunk. Signoff-13 met the power goals and failed only the clock
-  slew at 316 register pins at the typical corner. The fix in
-  `flow/cts_post.tcl` was seen at the clock tree only. A clean `make signoff`,
-  the release runs and `make handoff` of release 1.1 are still to do.
 * Between 63% and 72% of the hold delay cells are margin: on the final base
   the slack would spare 1,383 of 2,205 cells in release 1.0 and 1,340 of
-  1,862 with the new tree (`scripts/delay_cells.tcl`), about 0.3 mW. No ECO
-  removes them yet.
+  1,862 with the tree of signoff-13 (`scripts/delay_cells.tcl`), about
+  0.3 mW. No ECO removes them.
 * The final count is far above the 30,000 estimate. The 4-lane build is only
   3.6% smaller and misses the throughput goal, so 8 lanes are kept (record
   "Sizing at first synthesis").
