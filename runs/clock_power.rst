@@ -145,13 +145,13 @@ chain can lose only as many as its tightest session allows.
 
 .. table:: Delay cells on the final base, slow and fast corners, func and shift modes
 
-   =============================  ===========  ===========
-   Figure                         Release 1.0  Release 1.1
-   =============================  ===========  ===========
-   delay cells                    2,205        1,862
-   chains                         1,737        1,540
-   cells that hold could spare    1,383        1,340
-   =============================  ===========  ===========
+   =============================  ===========  ===========  ===========
+   Figure                         Release 1.0  signoff-13   Release 1.1
+   =============================  ===========  ===========  ===========
+   delay cells                    2,205        1,862        1,873
+   chains                         1,737        1,540        1,549
+   cells that hold could spare    1,383        1,340        1,294
+   =============================  ===========  ===========  ===========
 
 Between 63% and 72% of the cells are therefore margin. The repair places them at the
 tree with wires estimated from placement and a margin of 0.12 ns, which an

@@ -206,10 +206,11 @@ Open
 ----
 
 The kit's extra DRC rules and its density rules were not run, as in release
-1.0. The block has no decoupling cells and no dynamic drop analysis. Of the
-hold delay cells, ``scripts/delay_cells.tcl`` was not run on the final base
-of release 1.1, so its share of margin stands at the figure for signoff-13
-(1,340 of 1,862). The census figures of the tree rest on the same activity
+1.0. The block has no decoupling cells and no dynamic drop analysis. On the
+final base ``scripts/delay_cells.tcl`` finds 1,873 delay cells for hold in
+1,549 chains, of which the slack at both corners and in both modes would
+spare 1,294 (69%), against 1,383 of 2,205 in release 1.0. No ECO removes
+them. The census figures of the tree rest on the same activity
 file as the sign-off's power and were not compared group by group beyond the
 clock.
 

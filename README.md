@@ -198,9 +198,9 @@ Open:
   before detailed routing and a dynamic drop analysis with the workload's
   activity and the chip's package.
 * Between 63% and 72% of the hold delay cells are margin: on the final base
-  the slack would spare 1,383 of 2,205 cells in release 1.0 and 1,340 of
-  1,862 with the tree of signoff-13 (`scripts/delay_cells.tcl`), about
-  0.3 mW. No ECO removes them.
+  the slack would spare 1,383 of 2,205 cells in release 1.0 and 1,294 of
+  1,873 in release 1.1 (`scripts/delay_cells.tcl`), about 0.3 mW. No ECO
+  removes them.
 * The final count is far above the 30,000 estimate. The 4-lane build is only
   3.6% smaller and misses the throughput goal, so 8 lanes are kept (record
   "Sizing at first synthesis").
