@@ -665,11 +665,15 @@ As built, the clock pin drives six zone taps, one for the south band, one for
 the west strip and one for each street. The trunk from the pin to the taps
 runs up the west strip, and each tap drives a tree of its own inside its zone,
 so that no clock wire crosses a bank. The tree builder balances the registers
-alone, with a buffer every 300 um. A hook then takes, for each street, the
-lowest branch that leaves the lead, has room for one more load and lies within
-700 um of the street's mouth. A buffer at the mouth drives the west column's
-4 SRAM clock pins and a second buffer between the columns, which drives the
-east column's 4.
+alone, with a buffer every 300 um. Since release 1.1 the trees below the taps
+are built for power from ``sg13g2_buf_4`` branches and ``sg13g2_buf_2``
+leaves without balancing loads. A buffer with 64 or more registers below it is
+then sized to ``sg13g2_buf_8``, with 512 or more to ``sg13g2_buf_16``, and a
+buffer that leaves a register's clock pin slow is stepped up. Each clock gate
+with 8 registers or fewer drives them through one buffer. For each street, a
+buffer at the mouth hangs on the trunk net beside the street's zone tap and
+drives the west column's 4 SRAM clock pins and a second buffer between the
+columns, which drives the east column's 4.
 
 Port registers
 ~~~~~~~~~~~~~~
