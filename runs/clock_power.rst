@@ -204,7 +204,9 @@ The power goals of 46.6 and 48.5 mW are met, 16.1% and 16.1% below release
 their clock by 1.28 ns and the banks a lead of 0.85 to 0.86 ns by street.
 
 The failed item is the clock slew at the registers' clock pins at the
-typical corner, which sign-off holds to 150 ps. 311 of the 316 pins over it
+typical corner, which sign-off holds to 150 ps. The block's constraints set
+no ``set_max_transition -clock_path``, so this limit of the sign-off command
+is the only clock slew limit besides Liberty's. 311 of the 316 pins over it
 are code store registers, behind the one ``sg13g2_buf_2`` that drives the 8
 registers of each small clock gate. The other 5, up to 168 ps, are registers
 of the time base synchronizer, the DFT, a lane and the energy unit. The slow
