@@ -11,3 +11,5 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 puts "place_release: street regions released"
+
+source $::env(ACQ_FLOW_DIR)/spares.tcl

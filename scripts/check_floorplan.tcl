@@ -382,6 +382,7 @@ puts "Checking the flops"
 set flops 0
 set plain {}
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master getType] == "BLOCK" || ![$master isSequential] } {
@@ -392,17 +393,44 @@ foreach inst [$block getInsts] {
     continue
   }
   incr flops
-  if { [string match sg13g2_sdf* $cell] } {
+  if { ![string match sg13g2_sdf* $cell] } {
+    lappend plain "[$inst getName] ($cell)"
+  } elseif { [string match spare_* [$inst getName]] } {
+    lappend spare_flops $inst
+  } else {
     lappend scan_flops $inst
     set is_scan($inst) 1
-  } else {
-    lappend plain "[$inst getName] ($cell)"
   }
 }
 if { [llength $plain] == 0 && $flops > 0 } {
   pass "all $flops flops are scan flops"
 } else {
   fail "[llength $plain] of $flops flops are not scan flops, for example [lrange $plain 0 4]"
+}
+
+# Spare flops
+# The spare flops wait for metal-only changes, so they join no chain. Each must hold its
+# data, scan and clock pins on tie cells, and its reset as well.
+set loose {}
+foreach flop $spare_flops {
+  foreach pin {D SCD SCE CLK RESET_B} {
+    set net [[$flop findITerm $pin] getNet]
+    set driver [expr { $net == "NULL" ? "NULL" : [$net getFirstOutput] }]
+    if { $driver == "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+      lappend loose "[$flop getName]/$pin"
+    }
+  }
+}
+if { [llength $spare_flops] == 0 } {
+  puts "  no spare flops"
+} else {
+  puts "  [llength $spare_flops] spare flops stay off the chains as metal-only spares,\
+    [join [lmap flop [lrange $spare_flops 0 2] { $flop getName }] {, }] and others"
+  if { [llength $loose] == 0 } {
+    pass "every spare flop's D, SCD, SCE, CLK and RESET_B on a tie cell"
+  } else {
+    fail "[llength $loose] spare flop pins not driven by a tie cell, for example [join [lrange $loose 0 4] {, }]"
+  }
 }
 
 # Scan chains
@@ -586,7 +614,8 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
   }
 }
 if { $chained != [llength $scan_flops] } {
-  fail "the chains hold $chained of [llength $scan_flops] scan flops"
+  set off_chain [lmap flop $scan_flops { expr { [info exists visited($flop)] ? [continue] : [$flop getName] } }]
+  fail "the chains hold $chained of [llength $scan_flops] scan flops, none holds [join [lrange $off_chain 0 2] {, }]"
 }
 set clk_lengths [lsort -integer [lrange $lengths 0 6]]
 if { [lindex $clk_lengths end] - [lindex $clk_lengths 0] > 1 } {

@@ -32,6 +32,8 @@ colours = {
     "u_sequencer": (200, 200, 60),
 }
 other = (170, 170, 170)
+decap_colour = (185, 215, 185)
+spare_colour = (230, 0, 200)
 macro_colour = (40, 50, 110)
 pixels = [[(255, 255, 255)] * width for _ in range(height)]
 
@@ -48,6 +50,7 @@ def fill(box, colour):
 
 # Draw macros, then cells
 counts = {}
+spares = []
 for instance in block.getInsts():
     if instance.getMaster().isBlock():
         fill(instance.getBBox(), macro_colour)
@@ -56,13 +59,24 @@ for instance in block.getInsts():
     if master.isBlock() or not instance.isPlaced():
         continue
     name = instance.getName()
-    colour = other
+    if name.startswith("spare_"):
+        spares.append(instance.getBBox())
+        continue
+    colour = decap_colour if master.getName().startswith("sg13g2_decap_") else other
     for prefix, unit_colour in colours.items():
         if name.startswith(prefix):
             colour = unit_colour
             counts[prefix] = counts.get(prefix, 0) + 1
             break
     fill(instance.getBBox(), colour)
+
+# Mark the spare cells
+# Draw each spare 6 um larger on every side, so that a cluster shows at this scale.
+margin = 6 * block.getDbUnitsPerMicron()
+for box in spares:
+    fill(odb.Rect(box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin),
+         spare_colour)
+counts["spare"] = len(spares)
 
 # Frame the die
 for x in range(width):

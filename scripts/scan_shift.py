@@ -17,6 +17,8 @@ MARGIN = 64
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "Z", "A_DOUT", "B_DOUT"}
 PASS_CELL = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
 INVERT_CELL = re.compile(r"^sg13g2_inv_\w+$")
+TIE_CELL = re.compile(r"^sg13g2_tie(lo|hi)$")
+SPARE_TIED_PINS = ("D", "SCD", "SCE", "CLK", "RESET_B")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 
@@ -188,6 +190,16 @@ class Netlist:
 
 def is_scan_flop(instance):
     return "SCD" in instance.pins and instance.cell.startswith("sg13g2_")
+
+
+def is_spare(instance):
+    return instance.name.startswith("spare_")
+
+
+def tied(netlist, instance, pin):
+    nets = instance.pins.get(pin) or [None]
+    driver = netlist.drivers.get(netlist.resolve(nets[0]))
+    return driver is not None and TIE_CELL.match(driver[0].cell) is not None
 
 
 # Scan data pins and scan outputs behind buffers and inverters
@@ -378,8 +390,9 @@ def check(arguments):
     # Trace every chain
     say(f"reading {netlist_path}")
     netlist = Netlist(netlist_path)
-    scan_flops = [instance for instance in netlist.instances if is_scan_flop(instance)]
-    say(f"{len(netlist.instances)} instances, {len(scan_flops)} scan flops")
+    scan_flops = [instance for instance in netlist.instances if is_scan_flop(instance) and not is_spare(instance)]
+    spare_flops = [instance for instance in netlist.instances if is_scan_flop(instance) and is_spare(instance)]
+    say(f"{len(netlist.instances)} instances, {len(scan_flops)} scan flops, {len(spare_flops)} spare flops")
     failures = []
     chains = {}
     on_chain = set()
@@ -402,6 +415,18 @@ def check(arguments):
     if missing:
         say(f"FAIL {len(missing)} scan flops on no traced chain, first {missing[0]}")
         failures.append(f"{len(missing)} flops off the chains")
+
+    # Check the spare flops
+    # The spare flops wait for metal-only changes, so they join no chain. Each must hold
+    # its data, scan and clock pins on tie cells, and its reset as well.
+    if spare_flops:
+        say(f"{len(spare_flops)} spare flops stay off the chains as metal-only spares, first {spare_flops[0].name}")
+    loose = [f"{flop.name}/{pin}" for flop in spare_flops for pin in SPARE_TIED_PINS if not tied(netlist, flop, pin)]
+    if loose:
+        say(f"FAIL {len(loose)} spare flop pins not driven by a tie cell, first {loose[0]}")
+        failures.append(f"{len(loose)} spare flop pins untied")
+    elif spare_flops:
+        say(f"every spare flop's {', '.join(SPARE_TIED_PINS)} on a tie cell")
     plain = [instance for instance in netlist.instances if re.match(r"^sg13g2_(dfr|dl[hl])", instance.cell)]
     if plain:
         say(f"note: {len(plain)} flops or latches without scan, first {plain[0].name}")

@@ -1,0 +1,250 @@
+# Spare cell clusters on the final layout
+
+import argparse
+import os
+import re
+import sys
+
+import numpy
+import odb
+
+REACH = 250.0
+WIDE_REACH = 500.0
+FLOPS_NEEDED = 8
+GATES_NEEDED = 30
+TIE_LOADS = 8
+SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+LEFT_OUT = ("fill", "tap", "decap", "antenna")
+TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
+FLOP = re.compile(r"^sg13g2_sdfrbpq_")
+FUNCTIONS = {
+    "scan flop with reset": FLOP,
+    "inverter": re.compile(r"^sg13g2_inv_"),
+    "nand2": re.compile(r"^sg13g2_nand2_"),
+    "nor2": re.compile(r"^sg13g2_nor2_"),
+    "and-or": re.compile(r"^sg13g2_(a21oi|a21o|a22oi)_"),
+    "or-and": re.compile(r"^sg13g2_o21ai_"),
+    "mux2": re.compile(r"^sg13g2_mux2_"),
+    "xor": re.compile(r"^sg13g2_x(n?)or2_"),
+    "buffer": re.compile(r"^sg13g2_buf_"),
+    "hold delay": re.compile(r"^sg13g2_dlygate4sd3_1$"),
+}
+SPARE_NAME = re.compile(r"^spare_([a-z]+\d*_\d+)_([a-z0-9]+)_(\d+)$")
+
+parser = argparse.ArgumentParser(description="Spare cell clusters on the final layout")
+parser.add_argument("odb")
+parser.add_argument("--without", metavar="CLUSTER", help="leave out one cluster, as in south_07")
+arguments = parser.parse_args()
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"spare_cells: FAIL {message}")
+
+
+def say(message):
+    print(f"spare_cells: {message}", flush=True)
+
+
+def centre(instance):
+    box = instance.getBBox()
+    return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+
+
+def signal_pins(instance, direction):
+    return [iterm for iterm in instance.getITerms()
+            if iterm.getIoType() == direction and iterm.getSigType() not in ("POWER", "GROUND")]
+
+
+# Read the layout
+if not os.path.isfile(arguments.odb):
+    sys.exit(f"spare_cells: no database {arguments.odb}")
+say(f"reading {arguments.odb}")
+database = odb.dbDatabase.create()
+if odb.read_db(database, arguments.odb) is None or database.getChip() is None:
+    sys.exit(f"spare_cells: cannot read {arguments.odb}")
+block = database.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+# Field geometry
+banks = [instance for instance in block.getInsts() if instance.getMaster().getName() == SRAM]
+field_west = min(bank.getBBox().xMin() for bank in banks) / dbu
+field_bottom = min(bank.getBBox().yMin() for bank in banks) / dbu
+streets = {}
+for bank in banks:
+    match = re.search(r"g_street\\?\[(\d)\\?\].*g_bank\\?\[(\d)\\?\]", bank.getName())
+    street, group = int(match.group(1)), int(match.group(2))
+    if group == 0:
+        streets.setdefault(street, [0, 0])[0] = bank.getBBox().yMax() / dbu
+    elif group == 2:
+        streets.setdefault(street, [0, 0])[1] = bank.getBBox().yMin() / dbu
+
+
+def region(x, y):
+    if y < field_bottom:
+        return "south"
+    if x < field_west:
+        return "west"
+    nearest = min(streets, key=lambda street: abs(y - sum(streets[street]) / 2))
+    return f"street{nearest}"
+
+
+# Sort the spares and the logic
+logic = []
+clusters = {}
+unnamed = []
+for instance in block.getInsts():
+    master = instance.getMaster()
+    cell = master.getName()
+    name = instance.getName()
+    if master.isBlock():
+        continue
+    if not name.startswith("spare_"):
+        if not any(word in cell for word in LEFT_OUT):
+            logic.append((name, *centre(instance)))
+        continue
+    match = SPARE_NAME.match(name)
+    if match is None:
+        unnamed.append(name)
+        continue
+    clusters.setdefault(match.group(1), []).append((match.group(2), int(match.group(3)), instance))
+say(f"{len(logic)} logic cells, {len(clusters)} spare clusters")
+if unnamed:
+    fail(f"{len(unnamed)} spare instances without a cluster in their name, first {unnamed[0]}")
+if not clusters:
+    fail("no spare cluster")
+    sys.exit(1)
+
+# Leave out one cluster on request
+left_out = None
+if arguments.without:
+    left_out = arguments.without.removeprefix("spare_")
+    if left_out not in clusters:
+        sys.exit(f"spare_cells: no cluster {left_out}")
+    del clusters[left_out]
+    say(f"leaving out cluster {left_out}")
+
+# Check each spare's pins
+# A spare input must hang on a tie cell's net of at most 8 loads, and a spare output on
+# no net. A spare flop's clock pin is tied like its other inputs, which keeps it off the
+# clock tree.
+untied = []
+crowded = set()
+driven = []
+for members in clusters.values():
+    for kind, number, instance in members:
+        if instance.getMaster().getName() in TIE_CELLS:
+            continue
+        for iterm in signal_pins(instance, "OUTPUT"):
+            if iterm.getNet() is not None:
+                driven.append(f"{instance.getName()}/{iterm.getMTerm().getName()}")
+        for iterm in signal_pins(instance, "INPUT"):
+            net = iterm.getNet()
+            driver = None if net is None else net.getFirstOutput()
+            if driver is None or driver.getInst().getMaster().getName() not in TIE_CELLS:
+                untied.append(f"{instance.getName()}/{iterm.getMTerm().getName()}")
+            elif len(net.getITerms()) - 1 > TIE_LOADS:
+                crowded.add(net.getName())
+if untied:
+    fail(f"{len(untied)} spare inputs not driven by a tie cell, first {untied[0]}")
+if crowded:
+    fail(f"{len(crowded)} tie nets with more than {TIE_LOADS} loads, first {sorted(crowded)[0]}")
+if driven:
+    fail(f"{len(driven)} spare outputs on a net, first {driven[0]}")
+if not untied and not crowded and not driven:
+    say(f"every spare input tied, at most {TIE_LOADS} loads a tie, every spare output open")
+
+# Check each cluster's content
+# Number the clusters of a region and the cells of each kind from 0 without a gap, and
+# give every cluster of a region the content of its fullest, so that a spare that repair
+# removed shows up.
+content = {}
+places = {}
+spread = {}
+for cluster, members in clusters.items():
+    for kind in {kind for kind, number, instance in members}:
+        numbers = sorted(number for other, number, instance in members if other == kind)
+        if numbers != list(range(len(numbers))):
+            fail(f"cluster {cluster} misses {kind} numbers {sorted(set(range(max(numbers) + 1)) - set(numbers))}")
+    cells = [instance.getMaster().getName() for kind, number, instance in members]
+    for function, pattern in FUNCTIONS.items():
+        if not any(pattern.match(cell) for cell in cells):
+            fail(f"cluster {cluster} holds no {function}")
+    usable = [instance for kind, number, instance in members if instance.getMaster().getName() not in TIE_CELLS]
+    flops = sum(1 for instance in usable if FLOP.match(instance.getMaster().getName()))
+    content[cluster] = (flops, len(usable) - flops, len(members) - len(usable))
+    points = numpy.array([centre(instance) for instance in usable])
+    places[cluster] = points.mean(axis=0)
+    spread[cluster] = numpy.abs(points - places[cluster]).sum(axis=1).max()
+by_region = {}
+for cluster in list(clusters) + ([left_out] if left_out else []):
+    by_region.setdefault(cluster.rsplit("_", 1)[0], []).append(cluster)
+for name, members in sorted(by_region.items()):
+    numbers = sorted(int(cluster.rsplit("_", 1)[1]) for cluster in members)
+    if numbers != list(range(len(numbers))):
+        fail(f"{name} misses clusters {sorted(set(range(numbers[-1] + 1)) - set(numbers))}")
+    members = [cluster for cluster in members if cluster != left_out]
+    if not members:
+        continue
+    fullest = max(content[cluster] for cluster in members)
+    short = [cluster for cluster in members if content[cluster] != fullest]
+    for cluster in short:
+        fail(f"cluster {cluster} holds {content[cluster][0]} flops, {content[cluster][1]} gates and "
+             f"{content[cluster][2]} ties, the others of {name} {fullest[0]}, {fullest[1]} and {fullest[2]}")
+    say(f"{name}: {len(members)} clusters of {fullest[0]} flops, {fullest[1]} gates and {fullest[2]} ties")
+
+# Count the spares
+mix = {}
+for members in clusters.values():
+    for kind, number, instance in members:
+        cell = instance.getMaster().getName()
+        mix[cell] = mix.get(cell, 0) + 1
+total = sum(mix.values())
+say("mix " + ", ".join(f"{cell} {count}" for cell, count in sorted(mix.items(), key=lambda item: -item[1])))
+say(f"{total} spare cells, {100.0 * total / len(logic):.2f}% of the logic cells")
+worst_spread = max(spread, key=spread.get)
+say(f"widest cluster {worst_spread}, a cell {spread[worst_spread]:.1f} um from its middle")
+
+# Measure the reach
+# Measure from each logic cell's middle to each cluster's middle, the mean of its
+# flops and gates.
+names = [cluster for cluster in clusters]
+sites = numpy.array([places[cluster] for cluster in names])
+flops = numpy.array([content[cluster][0] for cluster in names])
+gates = numpy.array([content[cluster][1] for cluster in names])
+cells = numpy.array([(x, y) for name, x, y in logic])
+distance = (numpy.abs(cells[:, None, 0] - sites[None, :, 0]) + numpy.abs(cells[:, None, 1] - sites[None, :, 1]))
+nearest = distance.min(axis=1)
+wide = distance <= WIDE_REACH
+flops_in_reach = (wide * flops).sum(axis=1)
+gates_in_reach = (wide * gates).sum(axis=1)
+regions = numpy.array([region(x, y) for name, x, y in logic])
+for name in ["south", "west"] + [f"street{street}" for street in sorted(streets)]:
+    inside = numpy.where(regions == name)[0]
+    if len(inside) == 0:
+        continue
+    far = inside[nearest[inside].argmax()]
+    fewest_flops = inside[flops_in_reach[inside].argmin()]
+    fewest_gates = inside[gates_in_reach[inside].argmin()]
+    say(f"{name}: {len(inside)} cells, nearest cluster at most {nearest[far]:.1f} um, "
+        f"at least {flops_in_reach[fewest_flops]} flops and {gates_in_reach[fewest_gates]} gates within {WIDE_REACH:.0f} um")
+
+far = nearest.argmax()
+say(f"farthest cell {logic[far][0]} at ({logic[far][1]:.1f} {logic[far][2]:.1f}), "
+    f"{nearest[far]:.1f} um from cluster {names[distance[far].argmin()]}")
+beyond = int((nearest > REACH).sum())
+if beyond:
+    fail(f"{beyond} logic cells farther than {REACH:.0f} um from a cluster")
+for label, counts, needed in (("flops", flops_in_reach, FLOPS_NEEDED), ("gates", gates_in_reach, GATES_NEEDED)):
+    poorest = counts.argmin()
+    say(f"fewest spare {label} within {WIDE_REACH:.0f} um: {counts[poorest]} at {logic[poorest][0]} "
+        f"({logic[poorest][1]:.1f} {logic[poorest][2]:.1f})")
+    short = int((counts < needed).sum())
+    if short:
+        fail(f"{short} logic cells with fewer than {needed} spare {label} within {WIDE_REACH:.0f} um")
+
+if failures:
+    print(f"spare_cells: FAIL on {len(failures)} items")
+    sys.exit(1)
+print(f"spare_cells: PASS {len(clusters)} clusters, {total} spare cells")
