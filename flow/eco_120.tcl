@@ -54,7 +54,9 @@ proc cell_states {} {
 set start_states [cell_states]
 
 # Free the rows and start incremental routing
-remove_fillers
+source $::env(ACQ_FLOW_DIR)/eco_fill.tcl
+count_decap "eco_120: before"
+remove_plain_fill eco_120
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -150,6 +152,7 @@ if { ![design_is_routed] } {
 
 # Fill and write
 filler_placement $::env(FILL_CELLS)
+count_decap "eco_120: after"
 check_placement
 global_connect
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
