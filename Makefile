@@ -85,10 +85,30 @@ $(ECO_OBJECTS)/eco_budget.tcl: $(RESULTS)/6_final.odb flow/eco_budget.tcl constr
 	mkdir -p $(FINAL) $(ECO_OBJECTS)
 	$(ORFS_ECO) run RUN_SCRIPT=flow/eco_budget.tcl RUN_LOG_NAME_STEM=6_0_eco_budget
 
-$(FINAL)/6_1_fill.odb: $(ECO_OBJECTS)/eco_budget.tcl flow/eco.tcl constraints/acq_shift.sdc
+# Count the surplus delay cells of each chain at each corner and mode on the extracted
+# base, keeping DELAY_KEEP ns of hold slack, for the ECO to remove.
+DELAY_KEEP = 0.04
+DELAY_SESSIONS = fast:func fast:shift slow:func slow:shift
+DELAY_TABLES = $(foreach session,$(DELAY_SESSIONS),$(ECO_OBJECTS)/delay_$(subst :,_,$(session)).tsv)
+
+$(ECO_OBJECTS)/delay_tables: $(ECO_OBJECTS)/eco_budget.tcl scripts/delay_cells.tcl constraints/acq_func.sdc constraints/acq_shift.sdc
+	prior=""; \
+	for session in $(DELAY_SESSIONS); do \
+		corner=$${session%:*}; mode=$${session#*:}; \
+		sdc=$(CURDIR)/constraints/acq_$$mode.sdc; \
+		table=$(ECO_OBJECTS)/delay_$${corner}_$$mode; \
+		CORNER=$$corner MODE=$$mode ODB=$(RESULTS)/6_final.odb SPEF=$(ECO_OBJECTS)/eco.spef SDC=$$sdc \
+			KEEP=$(DELAY_KEEP) OUT=$$table.tsv PRIOR="$$prior" \
+			openroad -exit -no_init -threads $(NUM_CORES) scripts/delay_cells.tcl > $$table.log 2>&1 || { tail -n 20 $$table.log; exit 1; }; \
+		grep '^delay_cells' $$table.log; \
+		prior="$$prior $$table.tsv"; \
+	done
+	touch $@
+
+$(FINAL)/6_1_fill.odb: $(ECO_OBJECTS)/delay_tables flow/eco.tcl flow/eco_fill.tcl constraints/acq_shift.sdc
 	cp $(RESULTS)/6_final.sdc $(FINAL)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(FINAL)/6_final.sdc
-	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	env DELAY_TABLES="$(DELAY_TABLES)" DELAY_KEEP=$(DELAY_KEEP) $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
 $(FINAL)/6_final.gds: $(FINAL)/6_1_fill.odb
 	$(ORFS_ECO) do-6_report do-gds
@@ -110,7 +130,7 @@ $(OBJECTS_120)/base_slow.spef: $(FINAL)/6_final.gds scripts/extract.tcl
 	mkdir -p $(FINAL_120) $(OBJECTS_120)
 	ODB=$(FINAL)/6_final.odb OUT=$(OBJECTS_120)/base openroad -exit -no_init scripts/extract.tcl
 
-$(FINAL_120)/6_1_fill.odb: $(OBJECTS_120)/base_slow.spef flow/eco_120.tcl constraints/acq_func_120.sdc constraints/acq_func.sdc
+$(FINAL_120)/6_1_fill.odb: $(OBJECTS_120)/base_slow.spef flow/eco_120.tcl constraints/acq_func_120.sdc constraints/acq_func.sdc flow/eco_fill.tcl
 	$(ORFS_120) run RUN_SCRIPT=flow/eco_120.tcl RUN_LOG_NAME_STEM=6_0_eco_120
 	cp $(FINAL_120)/6_1_fill.sdc $(FINAL_120)/6_final.sdc
 
@@ -219,9 +239,19 @@ readings:
 	python3 scripts/decap_estimate.py $(FINAL)/6_final.odb $(SIGNOFF_OUT)/report.json $(READINGS)/decap \
 		> $(READINGS)/decap.log
 	tail -n 20 $(READINGS)/decap.log
+	python3 scripts/droop_estimate.py $(FINAL)/6_final.odb $(SIGNOFF_OUT)/power/instances.tsv \
+		$(SIGNOFF_OUT)/report.json $(READINGS)/droop > $(READINGS)/droop.log
+	tail -n 20 $(READINGS)/droop.log
 	openroad -python -exit -no_init scripts/route_diff.py $(FINAL)/6_final.odb $(FINAL_120)/6_final.odb \
 		--list $(READINGS)/route_diff.tsv > $(READINGS)/route_diff.log
 	tail -n 30 $(READINGS)/route_diff.log
+
+# Region charge table for the decap hook
+.PHONY: region-charge
+region-charge:
+	test -n "$(RUN)" || { echo "region-charge: name the sign-off run, as in make region-charge RUN=signoff-14"; exit 1; }
+	python3 scripts/region_charge.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/report.json \
+		$(FINAL)/6_final.odb $(RUN) flow/region_charge.tsv build/region_charge
 
 # Full sign-off from a clean build
 signoff:

@@ -1,6 +1,7 @@
 # Sikasso-ACQ flow settings
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export ACQ_FLOW_DIR := $(FLOW_DIR)
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -68,8 +69,13 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/place_mouth.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_release.tcl
 export SETUP_SLACK_MARGIN = 0.05
-# A hold margin of 0.03 ns left 41 SRAM data inputs 0.12 ns short once extracted.
-export HOLD_SLACK_MARGIN = 0.12
+# Repair hold with a small margin everywhere but at the bank data inputs. A margin of
+# 0.03 ns left 41 of them 0.12 ns short once extracted, while in release 1.1 the worst
+# register endpoint kept 0.16 ns at sign-off after repair to 0.12 ns.
+# flow/cts_post.tcl adds BANK_HOLD_MARGIN at the bank clock pins. The hold ECO then
+# removes the delay cells that the extracted layout does not need.
+export HOLD_SLACK_MARGIN = 0.04
+export BANK_HOLD_MARGIN = 0.08
 # Repair capacitance to 80% of each limit, since the extracted loads came out up to
 # 17% above the estimates that the repair sees.
 export CAP_MARGIN = 20
@@ -107,9 +113,16 @@ export OR_SEED = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -verbose
 # Repair antennas after global routing, and again after detailed routing.
 export SKIP_ANTENNA_REPAIR = 0
+# Place decap cells by region before detailed routing, so that the router sees them.
+# Regenerate flow/region_charge.tsv with make region-charge after a sign-off run.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export DECAP_TABLE = $(FLOW_DIR)/region_charge.tsv
+export DECAP_RESERVE = 0.10
+export DECAP_END_SITES = 2
 
 # Finishing
-# Fill with plain filler cells, since decap cells are not wanted in this block.
+# Fill with plain filler. The decap cells are placed before detailed routing by
+# flow/decap.tcl, since placed after it they can break the spacing to wires (M1.b).
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Run

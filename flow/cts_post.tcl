@@ -38,7 +38,10 @@ set resized [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if { ![string match sg13g2_buf_* $master] || [[[$inst findITerm X] getNet] getSigType] ne "CLOCK" } {
+  if { ![string match sg13g2_buf_* $master] || [string match spare_* $name] } {
+    continue
+  }
+  if { [[[$inst findITerm X] getNet] getSigType] ne "CLOCK" } {
     continue
   }
   if { [string match clock_tap_* $name] || [string match port_clock_* $name] } {
@@ -384,10 +387,23 @@ puts "cts_post: split the loads of $split clock buffers"
 
 global_connect
 
+# Order the chains by clock branch
+source $::env(ACQ_FLOW_DIR)/scan_order.tcl
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 source $::env(ACQ_SDC)
 set_propagated_clock [all_clocks]
+
+# Hold the bank inputs to a larger margin
+# The repair gives every endpoint HOLD_SLACK_MARGIN. Release 1.1's bank data inputs
+# lost up to 0.07 ns more hold slack once extracted than any register did, so their
+# clock pins get that much more hold uncertainty than the 0.05 ns of the constraints.
+# This setting lives in the flow alone and reaches the global-route repair through the
+# written constraints.
+set bank_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] \
+  -filter "name =~ *_CLK"]
+set_clock_uncertainty -hold [expr { 0.05 + $::env(BANK_HOLD_MARGIN) }] $bank_clock_pins
 estimate_parasitics -placement
 
 # Legalize the tap buffers

@@ -19,7 +19,9 @@ set_propagated_clock [all_clocks]
 source $::env(ECO_BUDGET)
 
 # Free the rows and start incremental routing
-remove_fillers
+source $::env(ACQ_FLOW_DIR)/eco_fill.tcl
+count_decap "eco: before"
+remove_plain_fill eco
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -71,6 +73,96 @@ proc insert_ahead { cell net pins location name } {
 proc delay_pin { cell pin name } {
   insert_ahead $cell [get_nets -of_objects $pin] $pin [pin_location $pin] $name
 }
+
+# Remove the surplus hold delay cells
+# scripts/delay_cells.tcl counted on these parasitics, chain by chain at each corner and
+# mode, how many cells each chain could lose and keep DELAY_KEEP ns of hold slack. The
+# least count of every session stands, and a chain that no session timed keeps its
+# cells. The cells go from the end of the chain, next to its loads, and only from a
+# chain that runs straight, since a branch point would leave a load untimed here.
+# Two chains can lie in series on one path, each counted against the same slack, so
+# the loads are timed again after each removal and the last cell goes back if they
+# fall below the kept slack.
+set surplus [dict create]
+foreach table $::env(DELAY_TABLES) {
+  set stream [open $table]
+  while { [gets $stream line] >= 0 } {
+    lassign [split $line \t] name count removable
+    if { ![dict exists $surplus $name] || $removable < [dict get $surplus $name] } {
+      dict set surplus $name $removable
+    }
+  }
+  close $stream
+}
+
+proc is_delay_cell { inst } {
+  return [expr { [string match sg13g2_dlygate* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] }]
+}
+
+set keep $::env(DELAY_KEEP)
+set rewired {}
+set removed_cells 0
+set restored 0
+set branched 0
+dict for {name removable} $surplus {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    error "eco: delay chain $name is not in the database"
+  }
+  set members [list $inst]
+  set straight 1
+  while { 1 } {
+    set output [[[lindex $members end] findITerm X] getNet]
+    if { $output == "NULL" } {
+      set straight 0
+      break
+    }
+    set loads [lmap it [$output getITerms] { expr { [$it isOutputSignal] ? [continue] : $it } }]
+    set delay_loads [lmap it $loads { expr { [is_delay_cell [$it getInst]] ? $it : [continue] } }]
+    if { [llength $delay_loads] == 0 } {
+      break
+    }
+    if { [llength $loads] != 1 } {
+      set straight 0
+      break
+    }
+    lappend members [[lindex $delay_loads 0] getInst]
+  }
+  if { !$straight } {
+    incr branched
+    continue
+  }
+  for { set index 0 } { $index < $removable } { incr index } {
+    set cell [lindex $members end]
+    set members [lrange $members 0 end-1]
+    set master [[$cell getMaster] getName]
+    set location [pin_location [sta::find_pin [$cell getName]/X]]
+    set input_net [[$cell findITerm A] getNet]
+    set output_net [[$cell findITerm X] getNet]
+    set loads {}
+    foreach it [$output_net getITerms] {
+      if { ![$it isOutputSignal] } {
+        $it disconnect
+        $it connect $input_net
+        lappend loads [sta::find_pin [$it getName /]]
+      }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output_net
+    lappend rewired [$input_net getName]
+    incr removed_cells
+
+    # Put the cell back if the loads now miss the kept slack
+    set slack [tcl::mathfunc::min {*}[lmap pin $loads { get_property $pin slack_min }]]
+    if { $slack < $keep } {
+      insert_ahead $master [get_nets -of_objects [lindex $loads 0]] $loads $location eco_hold_restore_[incr restored]
+      incr removed_cells -1
+      break
+    }
+  }
+}
+puts "eco: removed $removed_cells surplus delay cells from [dict size $surplus] chains, $restored put back,\
+  $branched branched chains kept"
 
 # Report the output hold
 # The functional outputs are timed at the clock pin in shift mode as in func mode, so
@@ -309,6 +401,17 @@ check_placement
 
 # Drop the wires of every net that the new cells touch
 set touched {}
+foreach name [lsort -unique $rewired] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  lappend touched $name
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
 dict for {id inst} $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -354,6 +457,7 @@ if { ![design_is_routed] } {
 
 # Fill and write
 filler_placement $::env(FILL_CELLS)
+count_decap "eco: after"
 check_placement
 global_connect
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,7 +1,7 @@
 # Hold delay cells and their margin
 
 # Run one corner and mode a session, each naming the tables of the earlier ones:
-#   CORNER=fast MODE=func ODB=... SPEF=... SDC=... OUT=fast_func.tsv [PRIOR="a.tsv b.tsv"] \
+#   CORNER=fast MODE=func ODB=... SPEF=... SDC=... OUT=fast_func.tsv [KEEP=0.04] [PRIOR="a.tsv b.tsv"] \
 #     openroad -exit -no_init scripts/delay_cells.tcl
 # Each chain of delay cells is followed to the pins that it feeds. The hold slack
 # there tells how many cells of the chain could go before that check fails, and a
@@ -32,18 +32,24 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Find the chains
-# A chain starts at a delay cell whose input is not driven by another one.
+# A chain starts at a delay cell whose input is not driven by another one. The spare
+# delay cells of the metal-only clusters hold no hold margin, so they count for none.
 proc is_delay { inst } {
-  return [string match sg13g2_dlygate* [[$inst getMaster] getName]]
+  return [expr { [string match sg13g2_dlygate* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] }]
 }
 set chains {}
 set cells 0
+set spare_cells 0
 foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] && [string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
+    incr spare_cells
+  }
   if { ![is_delay $inst] } {
     continue
   }
   incr cells
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  set input [[$inst findITerm A] getNet]
+  set driver [expr { $input == "NULL" ? "NULL" : [$input getFirstOutput] }]
   if { $driver != "NULL" && [is_delay [$driver getInst]] } {
     continue
   }
@@ -55,9 +61,14 @@ if { $cells == 0 } {
 }
 
 # Follow each chain to its loads
+# Stop at an open output.
 proc chain_cells { inst } {
   set found [list $inst]
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+  set output [[$inst findITerm X] getNet]
+  if { $output == "NULL" } {
+    return $found
+  }
+  foreach iterm [$output getITerms] {
     if { ![$iterm isOutputSignal] && [is_delay [$iterm getInst]] && [$iterm getInst] ne $inst } {
       lappend found {*}[chain_cells [$iterm getInst]]
     }
@@ -66,15 +77,22 @@ proc chain_cells { inst } {
 }
 
 # Count what the hold slack at the loads would spare
+# Each chain keeps KEEP ns of hold slack, and its cells are counted at the delay of its
+# slowest one, so that removing them never takes more than the count allows.
+set keep [expr { [info exists ::env(KEEP)] ? $::env(KEEP) : 0.0 }]
 set table [dict create]
-set spare 0
+set removable_total 0
 set kinds [dict create]
 foreach start $chains {
   set members [chain_cells $start]
   set worst ""
   set kind ""
   foreach member $members {
-    foreach iterm [[[$member findITerm X] getNet] getITerms] {
+    set output [[$member findITerm X] getNet]
+    if { $output == "NULL" } {
+      continue
+    }
+    foreach iterm [$output getITerms] {
       if { [$iterm isOutputSignal] || [is_delay [$iterm getInst]] } {
         continue
       }
@@ -92,13 +110,16 @@ foreach start $chains {
   if { $worst eq "" } {
     continue
   }
-  set edge [lindex [get_timing_edges -from [sta::find_pin [$start getName]/A] -to [sta::find_pin [$start getName]/X]] 0]
-  set cell_delay [get_property $edge delay_min_rise]
+  set cell_delay 0.0
+  foreach member $members {
+    set edge [lindex [get_timing_edges -from [sta::find_pin [$member getName]/A] -to [sta::find_pin [$member getName]/X]] 0]
+    set cell_delay [expr { max($cell_delay, [get_property $edge delay_min_rise], [get_property $edge delay_min_fall]) }]
+  }
   set count [llength $members]
-  set removable [expr { min($count, int(floor($worst / max($cell_delay, 0.05)))) }]
-  incr spare $removable
+  set removable [expr { max(0, min($count, int(floor(($worst - $keep) / max($cell_delay, 0.05))))) }]
+  incr removable_total $removable
   dict incr kinds $kind $count
-  dict incr kinds ${kind}_spare $removable
+  dict incr kinds ${kind}_removable $removable
   dict set table [$start getName] [list $count $removable]
 }
 
@@ -124,10 +145,11 @@ if { [info exists ::env(PRIOR)] } {
   dict for {name values} $least {
     incr combined [lindex $values 1]
   }
-  puts "delay_cells: $combined cells could go with no hold margin in every session so far"
+  puts "delay_cells: $combined cells could go keeping $keep ns of hold slack in every session so far"
 }
-puts [format "delay_cells: %s corner, %s mode, %d delay cells in %d chains" $corner $::env(MODE) $cells [llength $chains]]
+puts [format "delay_cells: %s corner, %s mode, %d delay cells in %d chains, %d spare delay cells left out" \
+  $corner $::env(MODE) $cells [llength $chains] $spare_cells]
 dict for {kind count} $kinds {
   puts "delay_cells: $kind $count"
 }
-puts "delay_cells: $spare cells could go with no hold margin at the $corner corner"
+puts "delay_cells: $removable_total cells could go keeping $keep ns of hold slack at the $corner corner"

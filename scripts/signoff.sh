@@ -86,6 +86,12 @@ for revision in $revisions; do
   tail -n 30 $logs/floorplan_$revision.log
   record floorplan_$revision $status
 
+  echo "signoff: spare cell clusters, $revision"
+  openroad -python -exit -no_init scripts/spare_cells.py $final/6_final.odb > $logs/spares_$revision.log 2>&1
+  status=$?
+  tail -n 12 $logs/spares_$revision.log
+  record spares_$revision $status
+
   echo "signoff: TopMetal2, $revision"
   $PYTHON_EXE scripts/check_topmetal2.py $final/6_final.gds > $logs/topmetal2_$revision.log 2>&1
   status=$?
@@ -120,6 +126,16 @@ for revision in $revisions; do
   line=$(tail -n 1 $logs/signoff_$revision.log | cut -d " " -f 1-2)
   [ "$status" -eq 0 ] && [ "$line" = "SIGNOFF PASS" ]
   record signoff_$revision $?
+done
+
+# Estimate the first-order droop of each region
+for revision in $revisions; do
+  echo "signoff: first-order droop by region, $revision"
+  python3 scripts/droop_estimate.py ${results[$revision]}/6_final.odb ${command_out[$revision]}/power/instances.tsv \
+    ${command_out[$revision]}/report.json $logs/droop_$revision > $logs/droop_$revision.log 2>&1
+  status=$?
+  sed -n '/^First-order/,$p' $logs/droop_$revision.log
+  record droop_$revision $status
 done
 
 # Read the parasitics that the command extracted at each corner
