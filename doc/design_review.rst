@@ -4,7 +4,9 @@ Sikasso-ACQ design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Rows R1 to R9 are the faults found there.
 Rows S1 to S3 come from a second review of the pass seam, saturated runs and
-configuration changes. Each row names the test or run that is planned to cover
+configuration changes. Rows P1 to P4 come from a reading of the plan for
+release 1.2 (spare cells, decoupling and hold repair), and were fixed in the
+plan before its implementation. Each row names the test or run that is planned to cover
 it. Results are recorded with the runs, not here.
 
 .. list-table:: Findings
@@ -92,6 +94,26 @@ it. Results are recorded with the runs, not here.
      - A register behind a stopped clock gate sees its asynchronous reset only on a falling reset edge in simulation. From a start of zeros the energy shift, rank and scale kept 0 instead of their reset values.
      - These three registers are ungated. The other gated registers reset to 0.
      - every testbench run starts from zeros, and min_resets from random values
+   * - P1
+     - medium
+     - Spare scan flops with tied inputs are on no chain. The floorplan check then fails on scan enable pins that are not on ``scan_en`` and on flops that no chain holds, and the scan shift check on flops off every traced chain.
+     - The spare flops' clock, data and scan pins are tied. Both checks name the ``spare_*`` flops with the reason and check that each one is tied, and still fail on a functional flop left off its chain.
+     - floorplan and scan shift checks on both final layouts in ``make signoff``, each seen to fail on a functional flop cut out of its chain and on an untied spare
+   * - P2
+     - medium
+     - About 1% of spare cells cannot put 8 flops and 30 gates within 250 um of every logic cell. A street is 128 um high, so only its own clusters reach it, and points 501 um apart along a street share no spare. 250 clocked spare flops would also take about 0.9 mW of clock power, above the 0.62 mW left under the power goal.
+     - Every logic cell lies within 250 um of a cluster, and the clusters within 500 um of it hold 8 flops and 30 gates. The count is derived from that rule, and the spare flops' clocks are tied.
+     - ``scripts/spare_cells.py`` on both final layouts in ``make signoff``, seen to fail with one cluster left out
+   * - P3
+     - medium
+     - A smaller hold margin alone leaves about 1,300 delay cells, since most of them sit on scan links from early clock branches into gated ones. The delay cell count also stopped on a spare delay cell's open output.
+     - The chains are ordered by clock branch after the tree. The margin is small everywhere but at the SRAM data inputs, and the hold ECO removes the delay cells that the extracted layout does not need. The count skips the spares.
+     - delay cell count and hold at every corner and mode in the clean sign-off
+   * - P4
+     - medium
+     - A droop estimate over the south band, the west strip and the streets alone leaves out the SRAMs, which draw 64.5 pC a cycle, 17.5% of the block's charge. Every region could read within budget while that charge has no decap against it.
+     - Each SRAM's charge counts in the street that it faces.
+     - ``scripts/droop_estimate.py`` table by region on both final layouts in ``make signoff``
 
 The testbench runs stalls, tb_reset and min_resets cover the report queue, the
 time base crossing and the reset lengths, which no finding touched. The first

@@ -705,7 +705,10 @@ tester, and the scan ports carry 40% of the 40 ns shift period. In functional
 mode the SDC gives the scan ports 40% of the ``clk`` period, because scan
 flops check setup on their scan input whatever ``scan_en`` holds. No chain ends
 on the first stage of a synchronizer. The scan ports stand in the RTL, with
-``scan_out`` tied low until stitching.
+``scan_out`` tied low until stitching. Once the clock tree is built, each
+chain is ordered again so that neighbours share a leaf buffer where placement
+allows, since a link from an early branch into a later one needs hold delay
+cells for the difference. The spare flops are on no chain.
 
 Power grid
 ~~~~~~~~~~
@@ -722,6 +725,31 @@ TopMetal1 pins. The grid is frozen for the 120 MHz revision, whose dynamic
 current is 4.2% higher. A base grid at exactly 3% would read 3.13% there, so
 the base is sized to 2.85% (30.8 mV), which reads 2.97% at 120 MHz, or it is
 measured with the 120 MHz workload.
+
+Decoupling
+~~~~~~~~~~
+
+Each region of the block, the south band, the west strip and each street,
+holds its first-order supply droop to 10% of the supply, 108 mV at 1.08 V.
+The droop is the charge that the region switches in one cycle at the slow
+corner, divided by the capacitance of its decap cells. Each SRAM's charge
+counts in the street that it faces. The slow corner is signed off at 1.08 V,
+the kit's low supply, and the kit has no timing views below it, so the budget
+limits how far one cycle's switching can pull the local supply under the
+signed-off voltage. The figure is a first-order estimate. It leaves out the
+grid's resistance, the package and the capacitance of cells that do not
+switch, and does not replace a dynamic drop analysis of the chip. The decap
+cells are placed before detailed routing, so that the router sees them.
+
+Spare cells
+~~~~~~~~~~~
+
+Clusters of spare cells over the logic let a late change be made in metal
+alone. Every logic cell lies within 250 um of a cluster, and the clusters
+within 500 um of it hold at least 8 spare flops and 30 spare gates. The mix
+follows the netlist's own use of cells. Every spare is named ``spare_*``, its
+inputs are tied through tie cells and its outputs are open. The spare flops'
+clock pins are tied too, so that they take no clock power.
 
 Budgets
 ~~~~~~~

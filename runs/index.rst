@@ -108,3 +108,4 @@ The records below explain the runs that decided something.
    release_1_0_1
    clock_power
    release_1_1
+   history

@@ -109,4 +109,5 @@ DRC ran the kit's main decks without the extra rules and without the density
 rules, as in every sign-off run of this block. Two tiles of the extra rules
 did not finish within 100 minutes on route-3, and the block has no metal fill
 of its own. The two surviving mutants, lost resets on two valid bits that no
-legal port stimulus can expose, stand as the README explains.
+legal port stimulus can expose, stand as the record "Project history"
+explains.

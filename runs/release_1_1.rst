@@ -147,6 +147,9 @@ ones cover the new. Of its 379 antenna values, 179 wire areas differ with the
 new routing, and so do the gate and diffusion areas of ``tb_clk``, whose
 first tree buffer is now a ``sg13g2_buf_4`` (gate area 0.31 um2 against
 1.45 um2).
+The chip's floorplan and release 1.0's abstract therefore stay valid for
+placement and routing, since the outline and pins are the same. The timing
+and power views change, and so do the antenna values on the abstract's pins.
 
 ``make readings`` then took 15 minutes. The integration notes now give its
 figures for release 1.1.
