@@ -80,6 +80,8 @@ proc delay_pin { cell pin name } {
 # least count of every session stands, and a chain that no session timed keeps its
 # cells. The cells go from the end of the chain, next to its loads, and only from a
 # chain that runs straight, since a branch point would leave a load untimed here.
+# Chains into the banks keep their cells, since the bank data inputs read up to
+# 0.07 ns less hold slack at sign-off than on estimated wires.
 # Two chains can lie in series on one path, each counted against the same slack, so
 # the loads are timed again after each removal and the last cell goes back if they
 # fall below the kept slack.
@@ -120,6 +122,11 @@ dict for {name removable} $surplus {
     set loads [lmap it [$output getITerms] { expr { [$it isOutputSignal] ? [continue] : $it } }]
     set delay_loads [lmap it $loads { expr { [is_delay_cell [$it getInst]] ? $it : [continue] } }]
     if { [llength $delay_loads] == 0 } {
+      foreach it $loads {
+        if { [[[$it getInst] getMaster] isBlock] } {
+          set straight 0
+        }
+      }
       break
     }
     if { [llength $loads] != 1 } {
@@ -162,7 +169,7 @@ dict for {name removable} $surplus {
   }
 }
 puts "eco: removed $removed_cells surplus delay cells from [dict size $surplus] chains, $restored put back,\
-  $branched branched chains kept"
+  $branched branched or bank chains kept"
 
 # Report the output hold
 # The functional outputs are timed at the clock pin in shift mode as in func mode, so
@@ -211,6 +218,23 @@ foreach port [get_ports scan_in*] {
   }
   puts "eco: $name hold slack [format %.3f $slack] ns after $count delay cells"
 }
+
+# Repair the hold that is still short
+# The flow repaired hold on estimated wires with a small margin. Repair what the
+# extracted wires leave below the kept slack, and legalize the new cells with the rest.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getId] 1
+}
+repair_timing -hold -hold_margin $keep -verbose
+set repaired 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getId]] && ![dict exists $added [$inst getId]] } {
+    dict set added [$inst getId] $inst
+    incr repaired
+  }
+}
+puts "eco: hold repair added $repaired cells"
 
 # Buffer the bank pins
 # The bank outputs may carry 64 fF and the inputs a slew of 0.595 ns at the slow
