@@ -239,6 +239,9 @@ readings:
 	python3 scripts/decap_estimate.py $(FINAL)/6_final.odb $(SIGNOFF_OUT)/report.json $(READINGS)/decap \
 		> $(READINGS)/decap.log
 	tail -n 20 $(READINGS)/decap.log
+	openroad -python -exit -no_init scripts/spare_cells.py $(FINAL)/6_final.odb --list $(READINGS)/spares.tsv \
+		> $(READINGS)/spares.log
+	tail -n 12 $(READINGS)/spares.log
 	python3 scripts/droop_estimate.py $(FINAL)/6_final.odb $(SIGNOFF_OUT)/power/instances.tsv \
 		$(SIGNOFF_OUT)/report.json $(READINGS)/droop > $(READINGS)/droop.log
 	tail -n 20 $(READINGS)/droop.log

@@ -34,6 +34,7 @@ SPARE_NAME = re.compile(r"^spare_([a-z]+\d*_\d+)_([a-z0-9]+)_(\d+)$")
 parser = argparse.ArgumentParser(description="Spare cell clusters on the final layout")
 parser.add_argument("odb")
 parser.add_argument("--without", metavar="CLUSTER", help="leave out one cluster, as in south_07")
+parser.add_argument("--list", metavar="FILE", help="write each cluster's place and cells to FILE")
 arguments = parser.parse_args()
 failures = []
 
@@ -205,6 +206,20 @@ say("mix " + ", ".join(f"{cell} {count}" for cell, count in sorted(mix.items(), 
 say(f"{total} spare cells, {100.0 * total / len(logic):.2f}% of the logic cells")
 worst_spread = max(spread, key=spread.get)
 say(f"widest cluster {worst_spread}, a cell {spread[worst_spread]:.1f} um from its middle")
+
+# List the clusters for the next change
+if arguments.list:
+    with open(arguments.list, "w") as listing:
+        listing.write("cluster\tx_um\ty_um\tflops\tgates\tties\tcells\n")
+        for cluster in sorted(clusters):
+            cells_here = {}
+            for kind, number, instance in clusters[cluster]:
+                cell = instance.getMaster().getName()
+                cells_here[cell] = cells_here.get(cell, 0) + 1
+            x, y = places[cluster]
+            listing.write(f"{cluster}\t{x:.1f}\t{y:.1f}\t{content[cluster][0]}\t{content[cluster][1]}\t"
+                          f"{content[cluster][2]}\t" + " ".join(f"{cell}:{count}" for cell, count in sorted(cells_here.items())) + "\n")
+    say(f"wrote {len(clusters)} clusters to {arguments.list}")
 
 # Measure the reach
 # Measure from each logic cell's middle to each cluster's middle, the mean of its
