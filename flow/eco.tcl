@@ -248,7 +248,7 @@ set buffered 0
 foreach bank $banks {
   foreach pin [get_pins -of_objects $bank -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $pin]
-    if { $net eq "" } {
+    if { $net eq "" || $net eq "NULL" } {
       continue
     }
     set load 0
@@ -356,6 +356,7 @@ foreach register $chain_registers {
 }
 
 # Buffer the heaviest flop and gate outputs
+# A spare cell's open output has no net, which the query gives as NULL.
 # The flow repaired capacitance on estimated wires, and a few outputs came out just
 # over their limit once extracted. Buffer every one over 85% of its limit beside its
 # driver. The limits come from the slow Liberty, since the tools give no command that
@@ -387,7 +388,7 @@ set capacitance_limits [read_capacitance_limits $::env(SLOW_LIB_FILES)]
 set heavy 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*"] -filter "direction == output"] {
   set net [get_nets -quiet -of_objects $pin]
-  if { $net eq "" || [sta::is_clock $pin] } {
+  if { $net eq "" || $net eq "NULL" || [sta::is_clock $pin] } {
     continue
   }
   set key [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
