@@ -202,13 +202,15 @@ handoff: views
 		cp $$signoff_out/report.json $$out/signoff/report.json || exit 1; \
 		test -s $(CHECKS)/signoff_$$tag.log || { echo "handoff: no sign-off log $(CHECKS)/signoff_$$tag.log"; exit 1; }; \
 		tail -n 60 $(CHECKS)/signoff_$$tag.log > $$out/signoff/signoff_log_tail.txt; \
-		for check in scan_shift four_state floorplan topmetal2 sources; do \
+		for check in scan_shift four_state floorplan topmetal2 sources spares droop; do \
 			cp $(CHECKS)/$${check}_$$tag.log $$out/checks/ || exit 1; \
 		done; \
 		for corner in slow typical fast; do \
 			cp $(CHECKS)/clock_$${tag}_$$corner.log $$out/checks/ || exit 1; \
 		done; \
 		if [ $$tag = 120 ]; then cp $(CHECKS)/eco_count.log $$out/checks/ || exit 1; fi; \
+		openroad -python -exit -no_init scripts/spare_cells.py $$results/6_final.odb --list $$out/spares.tsv \
+			> $$out/checks/spares_list.log || exit 1; \
 		python3 scripts/handoff_manifest.py $$out --run "$(RUN)" || exit 1; \
 	done
 
