@@ -315,29 +315,98 @@ whose current is higher, so the base grid is sized to 2.85%.
 Decoupling
 ~~~~~~~~~~
 
-The block carries no decoupling cells. Its free rows hold plain filler, and no
-dynamic drop analysis has been run, so provide decoupling near the block from
-the chip and include the block in your dynamic drop analysis. The figures
-below tell you what the block draws and what its free rows could hold.
+The block carries its own decap cells, ``sg13g2_decap_8`` and
+``sg13g2_decap_4``, placed before detailed routing in each region's free
+rows. Each region holds its first-order droop, the charge it switches in one
+cycle at the slow corner over its decap capacitance, to 10% of the supply
+where its free rows allow. Each SRAM's charge counts in the street that it
+faces. The streets cannot hold enough decap for 10%, so they read about 12%. The
+figures use the workload's power at 1.08 V and 115.2 MHz.
 
-.. table:: Decoupling figures of the base revision, slow corner (release 1.1, signoff-14 layout)
+.. table:: Decoupling by region, base revision, slow corner (release 1.2, signoff-15)
 
-   ================================================  ================================
-   Quantity                                          Value
-   ================================================  ================================
-   switched capacitance per cycle, P / (V^2 f)       342 pF at 45.9 mW dynamic power
-   charge per cycle, P / (V f)                       369 pC
-   ``sg13g2_decap_8``, ``sg13g2_decap_4``            33.8 fF, 17.1 fF (2.7 and 2.4 fF
-                                                     per um2 of cell)
-   filler area in the block                          2.57 mm2 in 715,964 cells
-   decoupling if that filler were decap cells        6.6 nF, 19.3 times the switched
-                                                     capacitance, with 38 uW leakage
-   ================================================  ================================
+   ============  ===========  ==========  ===========  ===========  ==========  =======
+   Region        Charge (pC)  of it SRAM  ``decap_8``  ``decap_4``  Decap (pF)  Droop
+   ============  ===========  ==========  ===========  ===========  ==========  =======
+   south band    202.36       0.00        55,064       1,292        1,881.4     9.96%
+   west strip    29.83        0.00        8,311        12           280.8       9.83%
+   street 0      34.09        16.05       7,512        227          257.5       12.26%
+   street 1      33.61        16.06       7,654        214          262.1       11.87%
+   street 2      33.45        16.04       7,696        199          263.3       11.76%
+   street 3      33.79        16.05       7,527        212          257.8       12.14%
+   total         367.13       64.20       93,764       2,156        3,202.9     10.61%
+   ============  ===========  ==========  ===========  ===========  ==========  =======
 
-The cell capacitances come from an AC simulation of the kit's cell netlists
-with its slow transistor models at 1.08 V and 125 C. The filler figures count
-the runs of filler sites in the final rows and ignore the routing above them.
-``scripts/decap_estimate.py`` gives all of these figures.
+The estimate counts the switched charge of the logic and the SRAMs and the
+decap cells' capacitance. It leaves out the grid's resistance, the package
+and the intrinsic capacitance of the cells that do not switch, so it does not
+replace your dynamic drop analysis of the chip. Include the block in that
+analysis, and give the streets' supply the most of your decoupling near the
+block. ``scripts/droop_estimate.py`` gives these figures from the final
+layout and the sign-off's per-instance power.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries 71 clusters of spare cells for a change in metal alone.
+Every logic cell lies within 250 um of a cluster, and the clusters within
+500 um of it hold at least 8 spare flops and 30 spare gates. Every spare is
+named ``spare_*``, its inputs are tied low through ``sg13g2_tielo`` cells
+with at most 8 loads each, and its outputs are open. The spare flops'
+clock and reset pins are tied low too, so they sit in reset, hold 0 and draw
+no clock power. To use a spare, disconnect its inputs from the tie net, and
+for a flop connect its clock to the nearest leaf buffer of the tree.
+
+.. table:: Spare clusters by region
+
+   ============  ========  ====================================================  ===========
+   Region        Clusters  Each cluster                                          Tie cells
+   ============  ========  ====================================================  ===========
+   each street   5         4 ``sg13g2_sdfrbpq_1``, 3 NAND2, 2 each of inverter,  6
+                           NOR2, XOR2 and buffer, 1 each of AND-OR, OR-AND,
+                           multiplexer and delay cell
+   west strip    21        2 flops, 1 each of the nine gates                     4
+   south band    30        3 flops, 2 NAND2, 1 each of the other eight gates     5
+   ============  ========  ====================================================  ===========
+
+The gates are ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+``sg13g2_xor2_1``, ``sg13g2_buf_1`` and ``sg13g2_dlygate4sd3_1``. The
+hand-off package lists each cluster's middle and cells in ``spares.tsv``, and
+``scripts/spare_cells.py --list`` writes the same list from any layout.
+
+Each cluster's cells lie within about 30 um of its middle.
+
+.. table:: Spare cluster middles, final base of release 1.2 (signoff-15)
+
+   ============  ========  ========  ============  ========  ========  ============  ========  ========
+   Cluster       x (um)    y (um)    Cluster       x (um)    y (um)    Cluster       x (um)    y (um)
+   ============  ========  ========  ============  ========  ========  ============  ========  ========
+   south_00      100.9     146.7     south_01      299.8     140.9     south_02      490.6     147.3
+   south_03      688.0     149.0     south_04      879.7     145.2     south_05      1072.8    147.0
+   south_06      1266.7    145.2     south_07      1460.3    143.5     south_08      1654.2    144.1
+   south_09      1848.2    145.5     south_10      104.1     411.6     south_11      299.0     407.5
+   south_12      491.8     410.1     south_13      689.7     407.2     south_14      876.8     409.8
+   south_15      1072.8    410.1     south_16      1267.1    411.6     south_17      1459.1    409.0
+   south_18      1652.7    408.7     south_19      1846.3    409.0     south_20      103.1     675.9
+   south_21      299.2     679.4     south_22      492.6     678.2     south_23      686.5     675.6
+   south_24      877.9     675.6     south_25      1071.9    677.1     south_26      1262.9    679.1
+   south_27      1459.1    679.7     south_28      1651.3    677.6     south_29      1848.3    675.0
+   street0_00    705.0     1094.1    street0_01    978.8     1092.3    street0_02    1257.1    1091.1
+   street0_03    1530.5    1093.3    street0_04    1804.4    1094.1    street1_00    704.9     1668.5
+   street1_01    979.9     1671.5    street1_02    1256.1    1671.9    street1_03    1529.3    1668.3
+   street1_04    1804.6    1668.9    street2_00    705.2     2242.6    street2_01    981.7     2244.0
+   street2_02    1252.9    2246.0    street2_03    1529.5    2243.0    street2_04    1804.9    2243.2
+   street3_00    704.9     2817.8    street3_01    980.0     2816.6    street3_02    1254.4    2819.2
+   street3_03    1528.5    2814.6    street3_04    1804.4    2817.8    west_00       78.1      956.9
+   west_01       218.6     954.8     west_02       358.5     953.8     west_03       499.3     954.5
+   west_04       74.8      1240.0    west_05       218.5     1239.3    west_06       358.7     1241.4
+   west_07       497.4     1238.6    west_08       76.7      1520.4    west_09       217.5     1520.1
+   west_10       359.3     1520.4    west_11       496.7     1520.4    west_12       79.3      1804.6
+   west_13       219.0     1804.9    west_14       359.1     1804.6    west_15       497.8     1804.3
+   west_16       358.7     2088.8    west_17       497.9     2087.1    west_18       497.1     2372.0
+   west_19       358.2     2655.4    west_20       498.8     2656.5
+   ============  ========  ========  ============  ========  ========  ============  ========  ========
 
 Fill and density
 ----------------

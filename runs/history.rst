@@ -143,25 +143,17 @@ the block has no metal fill of its own. The chip's fill covers the block and
 meets them at chip level, and the integration notes, section "Fill and
 density", give the block's own density on each layer.
 
-The block has no decoupling cells, and no dynamic drop analysis has been run.
-Its free rows hold plain filler, which the flow places after detailed
-routing, where the kit's decap cells are not clean, and no run or document
-gives another reason (record "Release 1.0.1", section "Decoupling"). The
-block switches about 342 pF a cycle at the slow corner, and its 2.57 mm2 of
-filler could hold 6.6 nF of the kit's decap cells (integration notes,
-section "Decoupling"). It would need decap cells placed before detailed
-routing and a dynamic drop analysis with the workload's activity and the
-chip's package.
+Release 1.2 places decap cells by region before detailed routing, and the
+hold ECO removes the surplus delay cells on the extracted base (record
+"Release 1.2"). The four streets' first-order droop stays at 11.9% to 12.3%
+of the supply against the budget of 10%, because each street's free rows
+cannot hold the decap that its charge needs. No dynamic drop analysis with
+the workload's activity and the chip's package has been run.
 
-The hold repair places its delay cells at the clock tree with wires
-estimated from placement and a margin of 0.12 ns. Between 63% and 72% of
-them are therefore margin. On the final base the slack would spare 1,383 of
-2,205 cells in release 1.0 and 1,294 of 1,873 in release 1.1
-(``scripts/delay_cells.tcl``), about 0.3 mW. No ECO removes them (record
-"Clock tree for power", section "Hold").
-
-The block has no spare cells, so a late logic fix cannot be made in the metal
-layers alone.
+Release 1.2 also adds 71 spare clusters. The fewest spares within 500 um of
+a logic cell meet the rule exactly, 8 flops at the east end of street 0 and
+30 gates at the south band's south-east corner, so a change that uses a spare
+there leaves the cells nearby short of the rule.
 
 Two mutants survive, lost resets on ``u_detect.threshold_valid`` and
 ``g_street[0].u_street.access_valid``. No legal stimulus at the ports tells

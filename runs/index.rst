@@ -47,6 +47,9 @@ detailed placement.
    grt-p17     8      40f2ced   global route  +0.05   0.00    +0.05  0         --        --
    base-1.1    8      03f6ad2   signoff-14    +0.35   0.00    +0.05  0         0         914,490
    120-1.1     8      03f6ad2   signoff-14    +0.06   0.00    +0.05  0         0         914,496
+   grt-r12     8      see text  global route  -0.17   -0.4    -0.02  0         --        --
+   base-1.2    8      a91a090   signoff-15    +0.20   0.00    +0.04  0         0         921,797
+   120-1.2     8      a91a090   signoff-15    +0.07   0.00    +0.04  0         0         921,802
    ==========  =====  ========  ============  ======  ======  =====  ========  ========  =============
 
 The global route overflows of grt-1 to grt-4 are after two congestion
@@ -90,6 +93,13 @@ Grt-p17 is the tree with the slow leaves stepped up, on the same placed
 database. The rows base-1.1 and 120-1.1 are the two revisions of release 1.1,
 built and signed off together by one ``make signoff`` from a clean clone,
 whose flow ran at be2bfef with the same flow scripts (record "Release 1.1").
+Grt-r12 is a working trial of release 1.2's flow at global route, with the
+spare clusters, the chains ordered by clock branch and the smaller hold
+margin, before those scripts were committed. Its hold column is the repair's
+last figure against its 0.04 ns margin, with one endpoint left. The rows
+base-1.2 and 120-1.2 are the two revisions of release 1.2, built and signed
+off together by one ``make signoff`` from a clean clone (record "Release
+1.2").
 
 The records below explain the runs that decided something.
 
@@ -108,4 +118,5 @@ The records below explain the runs that decided something.
    release_1_0_1
    clock_power
    release_1_1
+   release_1_2
    history

@@ -1,32 +1,32 @@
 name,figure,value
 acq,bench_cycles,64510
 acq,bench_sample_cycles,16
-acq,cell_area_um2,914490
+acq,cell_area_um2,921797
 acq,core_area_um2,5.97976e+06
 acq,die_area_um2,6.08598e+06
-acq,excepted_endpoints,14564
+acq,excepted_endpoints,14566
 acq,exceptions,16
-acq,hold_slack_ns,0.046214
+acq,hold_slack_ns,0.044157
 acq,max_delays_ns,8
 acq,period_ns,8.6806
-acq,power_mw,45.979
-acq,setup_slack_ns,0.354701
+acq,power_mw,45.7778
+acq,setup_slack_ns,0.201584
 acq,synth_cells,42834
-acq,timed_endpoints,45549
-acq,wire_length_um,3.86341e+06
+acq,timed_endpoints,45550
+acq,wire_length_um,3.87519e+06
 acq_eco,bench_cycles,64510
 acq_eco,bench_sample_cycles,16
-acq_eco,cell_area_um2,914496
+acq_eco,cell_area_um2,921802
 acq_eco,core_area_um2,5.97976e+06
 acq_eco,die_area_um2,6.08598e+06
-acq_eco,eco_cells_pct,0.00368107
-acq_eco,excepted_endpoints,14564
+acq_eco,eco_cells_pct,0.00548326
+acq_eco,excepted_endpoints,14566
 acq_eco,exceptions,16
-acq_eco,hold_slack_ns,0.046302
+acq_eco,hold_slack_ns,0.044142
 acq_eco,max_delays_ns,8
 acq_eco,period_ns,8.3333
-acq_eco,power_mw,47.883
-acq_eco,setup_slack_ns,0.059446
-acq_eco,synth_cells,54129
-acq_eco,timed_endpoints,45549
-acq_eco,wire_length_um,3.86336e+06
+acq_eco,power_mw,47.6724
+acq_eco,setup_slack_ns,0.071315
+acq_eco,synth_cells,54463
+acq_eco,timed_endpoints,45550
+acq_eco,wire_length_um,3.87517e+06

@@ -11,55 +11,65 @@ timing ECO takes it to 120 MHz.
 
 ![Layout: SRAM field with four streets in the north-east, logic in the west strip and south band](runs/layout.png)
 
-The picture shows the final database of the base revision of release 1.1
-(run signoff-14): the 16 SRAMs (dark blue) in their 2 x 8 field, the street
+The picture shows the final database of the base revision of release 1.2
+(run signoff-15): the 16 SRAMs (dark blue) in their 2 x 8 field, the street
 logic (orange) in the 128 um streets between each facing pair, the detector
 (purple) and report queue (grey) in the west strip, and the front end in the
 south band (lanes green, DFT pink, energy red, window blue, code store cyan).
-Fill cells are drawn grey.
+The 71 spare clusters are drawn magenta, decap cells pale green and plain
+filler grey.
 
 ## Status
 
-Release 1.1 (commit 73ab348, run signoff-14) is the signed-off release, and
-both revisions are **signed off**, the base at 115.2 MHz and the timing ECO
-at 120 MHz. Release 1.2 is in progress. It adds spare cells and decoupling
-and repairs hold at its cause, on the same frozen RTL and outline. Release
-1.0 (commit 0db006b, run signoff-12) and release 1.0.1 (commit 9cd23eb) stay
-reproducible from their commits. The table gives signoff-14's figures unless
-a row names another run.
+Release 1.2 is built and signed off, and its release runs are still to do.
+Run signoff-15, a full `make signoff` from a clean clone with an empty home
+folder, rebuilt both revisions with 71 spare clusters, decap cells placed by
+region before detailed routing and hold repaired at its cause, and gave
+SIGNOFF PASS on `signoff/acq.toml` and `signoff/acq_eco.toml`. The final
+base holds 892 hold delay cells against 1,873 in release 1.1 (record
+"Release 1.2"). The flow ran at commit 880988c and the ECOs at a91a090, the
+new freeze. The `signoff run --release` runs, `make handoff` and
+`make readings` of release 1.2 have not run, so release 1.1 (commit 73ab348,
+run signoff-14) stays the released block. Release 1.0 (commit 0db006b) and
+1.0.1 (commit 9cd23eb) stay reproducible from their commits. The table gives
+signoff-15's figures unless a row names another run.
 
 | Target | Specification | Base, 115.2 MHz | 120 MHz revision | Runs |
 | --- | --- | --- | --- | --- |
 | Sustained throughput | at most 16 cycles a sample | 16 | 16 | bench workload |
-| Setup, func | met at every corner | +0.355 ns at slow, TNS 0 | +0.059 ns at slow at 8.3333 ns, TNS 0 | signoff-14 |
-| Hold, func | met at every corner | +0.155, +0.113, +0.046 ns at slow, typical, fast | +0.155, +0.112, +0.046 ns | signoff-14 |
-| Setup, shift | 40 ns met | +1.628 ns at slow | +1.628 ns at slow | signoff-14 |
-| Hold, shift | met | +0.155 ns at slow, +0.046 ns at fast | +0.155 ns at slow, +0.046 ns at fast | signoff-14 |
+| Setup, func | met at every corner | +0.202 ns at slow, TNS 0 | +0.071 ns at slow at 8.3333 ns, TNS 0 | signoff-15 |
+| Hold, func | met at every corner | +0.128, +0.072, +0.044 ns at slow, typical, fast | +0.128, +0.072, +0.044 ns | signoff-15 |
+| Setup, shift | 40 ns met | +1.690 ns at slow | +1.690 ns at slow | signoff-15 |
+| Hold, shift | met | +0.128 ns at slow, +0.044 ns at fast | +0.128 ns at slow, +0.044 ns at fast | signoff-15 |
 | Port registers' clock, slow | by 1.9 ns | 1.27 ns at the latest | 1.27 ns at the latest | clock reports, signoff-14 |
 | Bank clock lead, slow | about 0.8 ns | 0.85, 0.84, 0.85, 0.84 ns by street | 0.85, 0.84, 0.85, 0.84 ns | clock reports, signoff-14 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst SRAM pin slew 0.484 ns of 0.595 ns, SRAM load 53.1 fF of 64 fF | met, the same worst pins | signoff-14 |
-| Clock slew at the registers, typical | sign-off's 150 ps | 137 ps | 137 ps | signoff-14 |
-| Port skew | 0.5 ns | 0.426 ns | 0.427 ns | signoff-14 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst SRAM pin slew 0.424 ns of 0.595 ns, SRAM load 53.5 fF of 64 fF | met, the same worst pins | signoff-15 |
+| Clock slew at the registers, typical | sign-off's 150 ps | 140 ps | 140 ps | signoff-15 |
+| Port skew | 0.5 ns | 0.421 ns | 0.421 ns | signoff-15 |
 | Starting utilization | 52% | 52.0% | frozen | place-3 |
-| Outline | fixed at RTL freeze, at most 6,086,000 um2 | 1954.07 x 3114.515 um (6,085,980 um2), equal to release 1.0's with its pins, SRAMs and grid | the same, compared by `scripts/eco_count.py` | signoff-14 |
-| Standard cells | about 30,000 placed (estimate) | 54,332 final, fill aside | 54,332, 2 of them resized | signoff-14 |
-| ECO share | at most 4% added, resized or moved | | 2 cells (0.004%) by `scripts/eco_count.py` and by the command's formula | signoff-14 |
-| Router violations, antennas | none | 0, 0 | 0, 0 | signoff-14 |
-| LVS | clean | 10 of 10 items pass | 10 of 10 items pass | signoff-14 |
-| DRC (KLayout decks) | clean | no marker from the main decks | no marker | signoff-14 |
-| Static IR drop, slow | 3% per rail, base 2.85% | VDD 1.42 mV (0.13%), VSS 0.66 mV (0.06%), at 46.0 mW | VDD 1.47 mV (0.14%), VSS 0.69 mV (0.06%), at 47.9 mW | signoff-14 |
-| Power, slow corner, workload | release 1.1 goal: at most 46.6 mW and 48.5 mW, 15% below release 1.0 | 45.98 mW (clock 7.82, sequential 16.71, combinational 13.44, SRAMs 8.02); release 1.0 54.80 mW | 47.88 mW (clock 8.14, sequential 17.40, combinational 13.99, SRAMs 8.35); release 1.0 57.06 mW | signoff-14, signoff-12 |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | signoff-14 |
-| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | signoff-14 |
-| Scan shift, four-state reset, floorplan, TopMetal2, feed points, clock reports, frame | pass | pass on the final layout | pass, with the ECO count and the frozen outline, pins, SRAMs and grid | signoff-14 |
+| Outline | fixed at RTL freeze, at most 6,086,000 um2 | 1954.07 x 3114.515 um (6,085,980 um2), equal to release 1.0's with its pins, SRAMs and grid | the same, compared by `scripts/eco_count.py` | signoff-15 |
+| Standard cells | about 30,000 placed (estimate) | 54,712 final, fill and decap aside, with 1,355 spare and tie cells | 54,712, 2 of them resized | signoff-15 |
+| ECO share | at most 4% added, resized or moved | | 2 cells (0.004%) by `scripts/eco_count.py`, 0.005% by the command's formula | signoff-15 |
+| Router violations, antennas | none | 0, 0 | 0, 0 | signoff-15 |
+| LVS | clean | 10 of 10 items pass | 10 of 10 items pass | signoff-15 |
+| DRC (KLayout decks) | clean | no marker from the main decks, decap cells in place | no marker | signoff-15 |
+| Static IR drop, slow | 3% per rail, base 2.85% | VDD 1.31 mV (0.12%), VSS 0.59 mV (0.05%), at 45.8 mW | VDD 1.37 mV (0.13%), VSS 0.61 mV (0.06%), at 47.7 mW | signoff-15 |
+| Power, slow corner, workload | release 1.1 goal: at most 46.6 mW and 48.5 mW, 15% below release 1.0 | 45.78 mW (clock 7.92, sequential 16.78, combinational 13.06, SRAMs 8.02); release 1.1 45.98 mW | 47.67 mW (clock 8.25, sequential 17.47, combinational 13.60, SRAMs 8.35); release 1.1 47.88 mW | signoff-15, signoff-14 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | signoff-15 |
+| Mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | 30 of 30 and 18 of 20 | signoff-15 |
+| Scan shift, four-state reset, floorplan, TopMetal2, feed points, spare clusters, frame | pass | pass on the final layout | pass, with the ECO count and the frozen outline, pins, SRAMs and grid | signoff-15 |
+| Spare cells | every logic cell within 250 um of a cluster, 8 flops and 30 gates within 500 um | 71 clusters, farthest cell 230.3 um, fewest 8 flops and 30 gates | the same | signoff-15 |
+| Decoupling, first-order droop | 10% of the supply in every region | south band 9.96%, west strip 9.83%, streets 11.76% to 12.26% (missed, see Open) | -- | signoff-15 |
+| Hold delay cells | at most 1,000 on the final base | 892 (release 1.1 1,873) | -- | signoff-15 |
 
 ## Freeze
 
 The RTL is frozen at commit 3206ac9, and the outline at 1954.07 x 3114.515 um.
-The base revision of release 1.1 is frozen at commit 40f2ced, and the 120 MHz
-revision starts from the final netlist and database of its variant
-`base_eco`. The base of release 1.0 was frozen at commit 2c17c84. The record
-"Project history", section "Freeze", gives the core, the files and the paths.
+The base revision of release 1.2 is frozen at commit a91a090, the last commit
+that changed `flow/`, and the 120 MHz revision starts from the final netlist
+and database of its variant `base_eco`. The bases of release 1.1 and 1.0 were
+frozen at commits 40f2ced and 2c17c84. The record "Project history", section
+"Freeze", gives the core, the files and the paths.
 
 ## Closed and open
 
@@ -77,15 +87,16 @@ Closed:
 * Release 1.0 and its hand-off views (record "Release 1.0").
 * Release 1.0.1, the hand-off package and readings (record "Release 1.0.1").
 * Release 1.1, the clock tree for power (records "Clock tree for power" and "Release 1.1").
+* Release 1.2 base layers: spare clusters, decap by region, hold repair at its cause (record "Release 1.2").
 
 Open, with the reasons in full in the record "Project history", section "Open items":
 
 * The kit's extra DRC rules and density rules are not run, since two tiles of the extra rules ran over 100 minutes without a result and the chip fills the block.
-* No decoupling cells and no dynamic drop analysis. The flow fills after detailed routing, where the kit's decap cells are not clean, and no step places them earlier.
-* The hold repair runs at the clock tree on estimated wires with a blanket margin of 0.12 ns, so 1,294 of the 1,873 delay cells are spare, about 0.3 mW.
-* No spare cells, so a late logic fix cannot be made in metal alone.
+* The streets' first-order droop is 11.9% to 12.3% of the supply against the 10% budget, since their free rows cannot hold enough decap. No dynamic drop analysis has run.
+* The spare clusters meet the reach rule exactly at the ends of the streets and at the south band's corners, so using a spare there breaks it for the cells nearby.
+* Release 1.2's `signoff run --release` runs, `make handoff` and `make readings` have not run yet.
 * Two mutants survive, lost resets that no legal stimulus at the ports can expose.
-* 54,332 cells against the 30,000 estimate, since the 4-lane build is only 3.6% smaller and misses the throughput goal.
+* 54,712 cells against the 30,000 estimate, since the 4-lane build is only 3.6% smaller and misses the throughput goal.
 
 ## Build and test
 
