@@ -41,8 +41,8 @@ signoff-15's figures unless a row names another run.
 | Hold, func | met at every corner | +0.128, +0.072, +0.044 ns at slow, typical, fast | +0.128, +0.072, +0.044 ns | signoff-15 |
 | Setup, shift | 40 ns met | +1.690 ns at slow | +1.690 ns at slow | signoff-15 |
 | Hold, shift | met | +0.128 ns at slow, +0.044 ns at fast | +0.128 ns at slow, +0.044 ns at fast | signoff-15 |
-| Port registers' clock, slow | by 1.9 ns | 1.27 ns at the latest | 1.27 ns at the latest | clock reports, signoff-14 |
-| Bank clock lead, slow | about 0.8 ns | 0.85, 0.84, 0.85, 0.84 ns by street | 0.85, 0.84, 0.85, 0.84 ns | clock reports, signoff-14 |
+| Port registers' clock, slow | by 1.9 ns | 1.30 ns at the latest | 120 MHz report not read | clock reports, signoff-15 |
+| Bank clock lead, slow | about 0.8 ns | 0.871, 1.007, 1.016, 0.897 ns by street, up to 0.17 ns more than release 1.1 | 120 MHz report not read | clock reports, signoff-15 |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst SRAM pin slew 0.424 ns of 0.595 ns, SRAM load 53.5 fF of 64 fF | met, the same worst pins | signoff-15 |
 | Clock slew at the registers, typical | sign-off's 150 ps | 140 ps | 140 ps | signoff-15 |
 | Port skew | 0.5 ns | 0.421 ns | 0.421 ns | signoff-15 |
