@@ -121,50 +121,53 @@ hold in shift mode.
 The 120 MHz revision keeps every share. Its ECO resizes cells on data paths
 only, so the clock arrivals below hold for both revisions.
 
-Release 1.1 changed the clock tree inside the block, and with it the slack
-that the block leaves inside each share and its clock-to-output times. The
-tables give the base revision's figures in func mode from the sign-off's
-timing of the final layout, which the hand-off SDCs reproduce. Time the chip
-with the views of the release that you use.
+Release 1.1 changed the clock tree inside the block, and release 1.2 the
+scan order and the hold cells, and with them the slack that the block leaves
+inside each share and its clock-to-output times. The tables give the base
+revision's figures in func mode from the sign-off's timing of the final
+layout, which the hand-off SDCs reproduce. Time the chip with the views of
+the release that you use.
 
 .. table:: Worst port slack inside the shares, func mode, base revision (ns)
 
    =============  ======  ============  ============  ============  ============
-   Ports          Check   Slow, 1.0     Slow, 1.1     Fast, 1.0     Fast, 1.1
+   Ports          Check   Slow, 1.1     Slow, 1.2     Fast, 1.1     Fast, 1.2
    =============  ======  ============  ============  ============  ============
-   ``smp_*``      setup   1.346         1.383         2.214         2.224
-   ``smp_*``      hold    0.535         0.554         0.184         0.189
-   ``rpt_*``      setup   2.147         1.585         3.598         3.440
-   ``rpt_*``      hold    0.719         1.255         0.234         0.305
-   ``scan_*``     setup   0.492         0.664         3.212         3.244
-   ``scan_*``     hold    0.541         0.572         0.202         0.186
+   ``smp_*``      setup   1.383         1.385         2.224         2.223
+   ``smp_*``      hold    0.554         0.543         0.189         0.183
+   ``rpt_*``      setup   1.585         2.147         3.440         3.587
+   ``rpt_*``      hold    1.255         0.729         0.305         0.221
+   ``scan_*``     setup   0.664         0.311         3.244         3.111
+   ``scan_*``     hold    0.572         0.685         0.186         0.206
    =============  ======  ============  ============  ============  ============
 
 .. table:: Clock-to-output at the pins, base revision, latest and earliest (ns)
 
    ================  ==============  ==============  ==============  ==============
-   Output            Slow, 1.0       Slow, 1.1       Fast, 1.0       Fast, 1.1
+   Output            Slow, 1.1       Slow, 1.2       Fast, 1.1       Fast, 1.2
    ================  ==============  ==============  ==============  ==============
-   ``smp_ready``     1.090, 1.052    1.073, 1.037    0.448, 0.434    0.442, 0.428
-   ``rpt_valid``     1.213, 1.162    1.165, 1.119    0.511, 0.493    0.488, 0.470
-   ``rpt_data[0]``   1.580, 1.559    1.567, 1.544    0.683, 0.677    0.670, 0.663
-   ``rpt_data[63]``  1.691, 1.658    1.726, 1.686    0.712, 0.700    0.713, 0.699
+   ``smp_ready``     1.073, 1.037    1.071, 1.038    0.442, 0.428    0.443, 0.430
+   ``rpt_valid``     1.165, 1.119    1.190, 1.144    0.488, 0.470    0.505, 0.487
+   ``rpt_data[0]``   1.567, 1.544    1.716, 1.679    0.670, 0.663    0.731, 0.719
+   ``rpt_data[63]``  1.726, 1.686    1.825, 1.776    0.713, 0.699    0.763, 0.745
    ================  ==============  ==============  ==============  ==============
 
-.. table:: Clock arrival on the final layout of release 1.1 (signoff-14), slow corner, extracted
+.. table:: Clock arrival on the final layout of release 1.2 (signoff-15), slow corner, extracted
 
    ========================  ===================================================
    Pins                      Clock arrival
    ========================  ===================================================
-   sample and report ports   by 1.27 ns, within the specification's 1.9 ns limit
-   all ``clk`` registers     mean 2.50 ns, 0.59 ns to 3.19 ns
-   SRAM clock pins           1.23 ns to 1.59 ns, 0.84 ns to 0.85 ns ahead of
+   sample and report ports   by 1.30 ns, within the specification's 1.9 ns limit
+   all ``clk`` registers     mean 2.52 ns, 0.61 ns to 3.41 ns
+   SRAM clock pins           1.20 ns to 1.53 ns, 0.87 ns to 1.02 ns ahead of
                              their street's registers on average
-   ``tb_clk`` registers      0.71 ns to 0.74 ns
+   ``tb_clk`` registers      0.73 ns to 0.75 ns
    ========================  ===================================================
 
-Against release 1.0, the ``tb_clk`` registers are clocked about 0.13 ns
-later and the ``clk`` registers 0.1 ns later on average.
+Against release 1.1, the latest ``clk`` registers are clocked 0.22 ns later,
+the mean is 0.02 ns later, and the SRAM clock pins lead their street's
+registers by up to 0.17 ns more. The 120 MHz revision's clock reports agree
+with these figures within 2 ps.
 
 Views
 -----
@@ -197,7 +200,7 @@ with the flat timing of the layout at that corner, and ``make views`` stops if
 they differ by more than 0.02 ns.
 
 Use the netlist and SPEF together for flat timing. The netlist carries the
-203 antenna diodes of release 1.1, because the SPEF names them on their nets. A netlist
+249 antenna diodes of release 1.2, because the SPEF names them on their nets. A netlist
 without them makes a timing tool drop the extracted wires of those nets, which
 moved one scan output by 0.32 ns in a trial.
 
@@ -248,8 +251,12 @@ if any file is missing.
    ``checks/topmetal2_*.log``                    the TopMetal2 check
    ``checks/sources_*.log``                      the supply feed points against the grid
    ``checks/clock_*_slow.log`` and the others    clock insertion and skew at each corner
+   ``checks/spares_*.log``                       the spare clusters' reach on the final layout
+   ``checks/droop_*.log``                        the first-order droop of each region
    ``checks/eco_count.log``                      the ECO's cell count and frozen layout (120 MHz
                                                  revision)
+   ``spares.tsv``                                each spare cluster's middle and cells
+   ``checks/spares_list.log``                    the log of the run that wrote ``spares.tsv``
    ``MANIFEST.tsv``                              each file's size and SHA-256, the commit and
                                                  the sign-off run
    ============================================  ==============================================
@@ -412,10 +419,10 @@ Fill and density
 ----------------
 
 The block carries no fill shapes of its own on any layer. Its free rows hold
-filler cells, which draw only the supply rails. The chip fills the block's
-area on every layer when it fills the rest of the die, and the kit's density
-rules are met at chip level, not in the block. The sign-off of the block
-therefore does not run the density rules.
+decap cells and plain filler cells, which draw only the supply rails. The chip
+fills the block's area on every layer when it fills the rest of the die, and
+the kit's density rules are met at chip level, not in the block. The sign-off
+of the block therefore does not run the density rules.
 
 .. table:: Who fills the block's area
 
@@ -429,7 +436,7 @@ therefore does not run the density rules.
    ==========================  ==========================================================
 
 Plan the fill from the block's own density in the table below. It is read
-from the base's final GDS of release 1.1 (signoff-14), flattened with the
+from the base's final GDS of release 1.2 (signoff-15), flattened with the
 SRAMs and cells, over the whole die and over windows of 800 um stepped by
 400 um. The limits are the kit's density rules as the SG13G2 Open Source
 Layout Rules give them, in sections 5.6 (Activ:filler), 5.9
@@ -437,29 +444,32 @@ Layout Rules give them, in sections 5.6 (Activ:filler), 5.9
 5.22 (TopMetal1) and 5.25 (TopMetal2). Windows of GatPoly and TopMetal have
 no rule in the kit and use the same 800 um. The kit's own density deck, run
 once on release 1.0's GDS, gave the same figures to 0.04 points and flagged
-the same lowest windows. It was not run again on release 1.1's.
+the same lowest windows. It was not run again on a later release.
 
 .. table:: Layer density of the block, base revision
 
    ==========  ==========  ==============  =============  ==================  =================
    Layer       Whole die   Window min      Window max     Kit, whole chip     Kit, window
    ==========  ==========  ==============  =============  ==================  =================
-   Activ       31.3%       25.4%           37.3%          35% to 55%          25% to 65%
-   GatPoly     19.8%       18.5%           22.0%          at least 15%        none
-   Metal1      26.2%       17.6%           34.4%          35% to 60%          25% to 75%
-   Metal2      19.8%       8.7%            34.2%          35% to 60%          25% to 75%
-   Metal3      22.6%       8.0%            39.9%          35% to 60%          25% to 75%
-   Metal4      21.9%       5.8%            38.8%          35% to 60%          25% to 75%
-   Metal5      12.4%       11.2%           15.7%          35% to 60%          25% to 75%
+   Activ       35.4%       27.5%           39.0%          35% to 55%          25% to 65%
+   GatPoly     23.1%       19.6%           29.5%          at least 15%        none
+   Metal1      32.7%       21.0%           37.9%          35% to 60%          25% to 75%
+   Metal2      19.8%       8.5%            34.2%          35% to 60%          25% to 75%
+   Metal3      23.0%       9.0%            40.1%          35% to 60%          25% to 75%
+   Metal4      22.0%       5.6%            38.8%          35% to 60%          25% to 75%
+   Metal5      12.3%       11.2%           15.4%          35% to 60%          25% to 75%
    TopMetal1   10.4%       10.4%           11.0%          25% to 70%          none
    TopMetal2   0%          0%              0%             25% to 70%          none
    ==========  ==========  ==============  =============  ==================  =================
 
-Every metal layer and Activ lie below the kit's minimum over the whole die,
-and several windows below the window minimum, so the chip's fill must add to
-each of them over the block. The 120 MHz revision differs from
-the base only in a few resized cells and the wires around them, so the
-figures hold for it too. ``scripts/layer_density.py`` gives them for any GDS.
+The decap cells of release 1.2 raised Activ from 31.3% to 35.4%, GatPoly from
+19.8% to 23.1% and Metal1 from 26.2% to 32.7% over the whole die, against
+release 1.1. Activ and GatPoly now meet the kit's limits in the block alone.
+Every metal layer lies below the kit's minimum over the whole die, and several
+windows below the window minimum, so the chip's fill must add to each of them
+over the block. The 120 MHz revision differs from the base only in a few
+resized cells and the wires around them, and its figures agree to 0.01 points.
+``scripts/layer_density.py`` gives them for any GDS.
 
 Passes, coverage and replays
 ----------------------------
@@ -530,25 +540,25 @@ latest (or earliest) arrival, the load's setup or recovery time (or hold or
 removal time) and its clock insertion, at the slow and fast corners of both
 revisions' final layouts, with the sign-off's parasitics and derates.
 
-.. table:: Test control timing at the pins, release 1.1 layouts (signoff-14)
+.. table:: Test control timing at the pins, release 1.2 layouts (signoff-15)
 
    ===============  ============  ==================  ===================  ==================
    Control          Corner        Latest arrival      Settle before edge   Hold after edge
    ===============  ============  ==================  ===================  ==================
-   ``scan_en``      slow          6.29 ns             5.77 ns              0.86 ns
-   ``scan_en``      fast          2.24 ns             2.00 ns              0.51 ns
-   ``test_mode``    slow          6.64 ns at a reset  5.80 ns              0.28 ns
-   ``test_mode``    fast          2.38 ns at a reset  2.03 ns              0.32 ns
+   ``scan_en``      slow          6.50 ns             5.98 ns              0.77 ns
+   ``scan_en``      fast          2.33 ns             2.07 ns              0.50 ns
+   ``test_mode``    slow          6.58 ns at a reset  5.59 ns              0.33 ns
+   ``test_mode``    fast          2.37 ns at a reset  1.94 ns              0.34 ns
    ===============  ============  ==================  ===================  ==================
 
 Change ``scan_en`` and ``test_mode`` at least 6.2 ns before the next clock
-edge and hold them at least 0.9 ns after the last one. Both revisions give the
-same figures within 2 ps. Release 1.0 needed 6.14 ns before an edge and
-0.77 ns after it, so a tester program written for release 1.0 must hold
-``scan_en`` 0.1 ns longer after an edge. The figures count from the input of the
-``sg13g2_buf_4`` that the constraints assume at every input, clocks included,
-and leave out clock uncertainty. ``scripts/control_arrival.tcl`` prints them
-for one layout and corner.
+edge and hold them at least 0.9 ns after the last one. The settle and hold
+figures of both revisions agree within 2 ps. Release 1.1 needed 5.80 ns
+before an edge and 0.86 ns after it, and release 1.0 6.14 ns and 0.77 ns, so
+the same tester program serves every release since 1.1. The figures count
+from the input of the ``sg13g2_buf_4`` that the constraints assume at every
+input, clocks included, and leave out clock uncertainty.
+``scripts/control_arrival.tcl`` prints them for one layout and corner.
 
 The SRAM macros are not reachable for test from outside. No pin of the block
 reaches their BIST ports, and the arrays sit on no scan chain, so the banks

@@ -145,7 +145,7 @@ density", give the block's own density on each layer.
 
 Release 1.2 places decap cells by region before detailed routing, and the
 hold ECO removes the surplus delay cells on the extracted base (record
-"Release 1.2"). The four streets' first-order droop stays at 11.9% to 12.3%
+"Release 1.2"). The four streets' first-order droop stays at 11.8% to 12.3%
 of the supply against the budget of 10%, because each street's free rows
 cannot hold the decap that its charge needs. No dynamic drop analysis with
 the workload's activity and the chip's package has been run.

@@ -98,8 +98,8 @@ spare clusters, the chains ordered by clock branch and the smaller hold
 margin, before those scripts were committed. Its hold column is the repair's
 last figure against its 0.04 ns margin, with one endpoint left. The rows
 base-1.2 and 120-1.2 are the two revisions of release 1.2, built and signed
-off together by one ``make signoff`` from a clean clone (record "Release
-1.2").
+off together by one ``make signoff`` from a clean clone, whose release runs
+passed at fe9b844 (record "Release 1.2").
 
 The records below explain the runs that decided something.
 

@@ -28,6 +28,16 @@ DRC on the main decks, LVS and the antenna check passed with the decap
 cells in place, and so did the equivalence of the 120 MHz netlist with the
 new frozen base and the ``[frozen]`` check.
 
+The run was stopped in its last step, the clock reports, after 21 of its 25
+own checks had passed. The four reports left, the base at the fast corner and
+the 120 MHz revision at each corner, then ran on the same build with the
+commands of ``scripts/signoff.sh`` and passed, so all 25 own checks passed::
+
+   signoff: clock_base_fast exit 0
+   signoff: clock_120_slow exit 0
+   signoff: clock_120_typical exit 0
+   signoff: clock_120_fast exit 0
+
 The flow took longer than release 1.1's. Detailed routing took 81 minutes
 against 35, and the hold ECO routed three times, once for its changes and
 twice more for antenna diodes. The decap cells fill most of the free Metal1
@@ -279,13 +289,39 @@ equals release 1.0's.
 The command proved the 120 MHz netlist equivalent to the frozen base, and
 its frozen check found no change of logic, pins or outline.
 
+Release runs and hand-off
+-------------------------
+
+The clone then moved to commit fe9b844, which adds only records, documents
+and the hand-off's spare list to the Makefile's ``handoff`` target, and ran
+``signoff run --release`` on both configurations on the signoff-15 build,
+side by side with ``-j 6`` each and an empty home folder::
+
+   SIGNOFF PASS acq: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS acq_eco: 31 passed; not applicable: lock, levels, faults
+
+The base run took 47 minutes, with the record 17 of 17 and the goals 3 of 3.
+The 120 MHz run took 43 minutes, with the record 18 of 18 and the goals 5 of
+5. Beside them, ``make handoff RUN=signoff-15`` took 22 minutes. The Liberty
+views of both revisions matched the flat timing in 48 of 48 figures within
+2 ps, and ``scripts/check_sdc.tcl`` matched the sign-off's port slacks in 12
+of 12 checks with no difference above 0.0001 ns. Each revision's package
+holds 38 files, the spare list among them, and its manifest names commit
+fe9b844 and run signoff-15. ``make readings`` took 16 minutes. Its figures
+are in the integration notes: the test controls need at most 5.98 ns before a
+clock edge and 0.77 ns after it, within the 6.2 ns and 0.9 ns that the notes
+give the tester since release 1.1, and the decap cells raised the block's own
+Activ density from 31.3% to 35.4% and Metal1 from 26.2% to 32.7%.
+
+Release 1.2 is commit fe9b844.
+
 What failed or went unchecked
 -----------------------------
 
-* The four streets' droop estimate is 11.9% to 12.3% of the supply against
-  the budget of 10%. Their free rows cannot hold the decap that their charge
-  needs, 306 pF at most against 312 to 316 pF, so no placement of explicit
-  decap meets the budget there. No dynamic drop analysis has run.
+* The four streets' droop estimate on the final layout is 11.8% to 12.3% of
+  the supply against the budget of 10%. Their free rows cannot hold the decap
+  that their charge needs, 306 pF at most against 312 to 316 pF, so no
+  placement of explicit decap meets the budget there. No dynamic drop analysis has run.
 * In the west strip the hook spreads the region's decap over the long empty
   rows above the logic, so much of it lies away from the detector that draws
   the charge. The region's estimate counts it all the same.
@@ -305,7 +341,5 @@ What failed or went unchecked
   them for part of the time.
 * The kit's extra DRC rules and density rules were not run, as in release
   1.1.
-* The ``signoff run --release`` runs of release 1.2, ``make handoff`` and
-  ``make readings`` on the signoff-15 build have not run yet. The
-  integration notes give release 1.2's decoupling and spare clusters, and
-  release 1.1's figures elsewhere.
+* The last four clock reports of signoff-15 ran after the run had been
+  stopped, on the same build and with the same commands, not inside it.
