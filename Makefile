@@ -258,6 +258,27 @@ region-charge:
 	python3 scripts/region_charge.py $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/report.json \
 		$(FINAL)/6_final.odb $(RUN) flow/region_charge.tsv build/region_charge
 
+# DRC with the kit's extra rules
+# The sign-off configurations leave the extra rules out, as a release run of a block
+# over 10,000 cells does. This target runs only the command's DRC with them turned on,
+# on each revision's final GDS from make signoff. It takes about two hours a revision,
+# since each of the extra rule decks runs on one thread.
+DRC_EXTRA = build/drc_extra
+
+.PHONY: drc-extra
+drc-extra:
+	mkdir -p $(DRC_EXTRA)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/acq.common.toml > $(DRC_EXTRA)/acq.common.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/acq.common.toml || { echo "drc-extra: no extra_rules line to turn on"; exit 1; }
+	for configuration in acq acq_eco; do \
+		sed 's#"signoff/acq.common.toml"#"$(DRC_EXTRA)/acq.common.toml"#' signoff/$$configuration.toml \
+			> $(DRC_EXTRA)/$$configuration.toml; \
+		grep -q '"$(DRC_EXTRA)/acq.common.toml"' $(DRC_EXTRA)/$$configuration.toml || \
+			{ echo "drc-extra: signoff/$$configuration.toml does not include signoff/acq.common.toml"; exit 1; }; \
+		echo "drc-extra: $$configuration"; \
+		signoff run $(DRC_EXTRA)/$$configuration.toml --only drc -j $${JOBS:-6} --out build/signoff/drc_extra_$$configuration || exit 1; \
+	done
+
 # Full sign-off from a clean build
 signoff:
 	bash scripts/signoff.sh

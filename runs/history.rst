@@ -134,11 +134,14 @@ Open items
 None of these items is a requirement of the specification. They are known
 limits of the verification, of the layout and of the estimate.
 
-DRC runs the kit's main decks (front end, back end, wells) without its extra
-rules, which ``[decks] extra_rules = false`` in ``signoff/acq.common.toml``
-leaves out, as a release run of a block of this size does. Two tiles of the
-extra rules ran for over 100 minutes without a result on route-3 (record
-"First routed passes and sign-off"). The density rules are not run, since
+DRC in sign-off runs the kit's main decks (front end, back end, wells)
+without its extra rules, which ``[decks] extra_rules = false`` in
+``signoff/acq.common.toml`` leaves out, as a release run of a block of this
+size does. Two tiles of the extra rules ran for over 100 minutes without a
+result on route-3 (record "First routed passes and sign-off"). Since release
+1.2, ``make drc-extra`` runs the command's DRC with them apart from sign-off,
+and on release 1.2 it found no marker (record "Release 1.2"). The density
+rules are not run, since
 the block has no metal fill of its own. The chip's fill covers the block and
 meets them at chip level, and the integration notes, section "Fill and
 density", give the block's own density on each layer.

@@ -315,13 +315,30 @@ Activ density from 31.3% to 35.4% and Metal1 from 26.2% to 32.7%.
 
 Release 1.2 is commit fe9b844.
 
+DRC with the kit's extra rules
+------------------------------
+
+The sign-off configurations leave out the kit's extra DRC rules, as a
+release run of a block over 10,000 cells does, and on route-3 two of their
+tiles had run over 100 minutes without a result. On the signoff-15 build the
+command's DRC ran once more with ``extra_rules = true`` in a copy of the
+common configuration, which ``make drc-extra`` now writes and runs. On the
+final base it took 109 minutes with ``-j 8``, most of it in the two decks
+that ran longest, the extra front-end rules (88 minutes) and the latch-up
+rules LU.c and LU.c1 (101 minutes), each on one thread. No deck found a marker::
+
+   PASS  drc          3 of 3 items passed, 6521 s
+   Number of DRC errors for maximum rule set: 0
+
+
 What failed or went unchecked
 -----------------------------
 
 * The four streets' droop estimate on the final layout is 11.8% to 12.3% of
   the supply against the budget of 10%. Their free rows cannot hold the decap
   that their charge needs, 306 pF at most against 312 to 316 pF, so no
-  placement of explicit decap meets the budget there. No dynamic drop analysis has run.
+  placement of explicit decap meets the budget there. No dynamic drop
+  analysis has run.
 * In the west strip the hook spreads the region's decap over the long empty
   rows above the logic, so much of it lies away from the detector that draws
   the charge. The region's estimate counts it all the same.
@@ -339,7 +356,7 @@ What failed or went unchecked
 * Detailed routing with the decap cells took 81 minutes against 35, and the
   hold ECO about 70 minutes against 24, while a working trial ran beside
   them for part of the time.
-* The kit's extra DRC rules and density rules were not run, as in release
-  1.1.
+* The kit's density rules were not run, as in release 1.1, since the block
+  has no fill of its own and the chip fills it.
 * The last four clock reports of signoff-15 ran after the run had been
   stopped, on the same build and with the same commands, not inside it.

@@ -52,7 +52,7 @@ unless a row names another run.
 | ECO share | at most 4% added, resized or moved | | 2 cells (0.004%) by `scripts/eco_count.py`, 0.005% by the command's formula | signoff-15 |
 | Router violations, antennas | none | 0, 0 | 0, 0 | signoff-15 |
 | LVS | clean | 10 of 10 items pass | 10 of 10 items pass | signoff-15 |
-| DRC (KLayout decks) | clean | no marker from the main decks, decap cells in place | no marker | signoff-15 |
+| DRC (KLayout decks) | clean | no marker from the main decks, decap cells in place; none from the extra rules either | no marker from the main decks | signoff-15, `make drc-extra` on its build |
 | Static IR drop, slow | 3% per rail, base 2.85% | VDD 1.31 mV (0.12%), VSS 0.59 mV (0.05%), at 45.8 mW | VDD 1.37 mV (0.13%), VSS 0.61 mV (0.06%), at 47.7 mW | signoff-15 |
 | Power, slow corner, workload | release 1.1 goal: at most 46.6 mW and 48.5 mW, 15% below release 1.0 | 45.78 mW (clock 7.92, sequential 16.78, combinational 13.06, SRAMs 8.02); release 1.1 45.98 mW | 47.67 mW (clock 8.25, sequential 17.47, combinational 13.60, SRAMs 8.35); release 1.1 47.88 mW | signoff-15, signoff-14 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | signoff-15 |
@@ -91,7 +91,7 @@ Closed:
 
 Open, with the reasons in full in the record "Project history", section "Open items":
 
-* The kit's extra DRC rules and density rules are not run, since two tiles of the extra rules ran over 100 minutes without a result and the chip fills the block.
+* The kit's density rules are not run, since the block has no fill of its own and the chip fills it. The extra DRC rules run apart from sign-off (`make drc-extra`), since they take about two hours a revision.
 * The streets' first-order droop is 11.8% to 12.3% of the supply against the 10% budget, since their free rows cannot hold enough decap. No dynamic drop analysis has run.
 * The spare clusters meet the reach rule exactly at the ends of the streets and at the south band's corners, so using a spare there breaks it for the cells nearby.
 * 584 of the 892 hold delay cells could still go at zero margin, most of them on the chains into the SRAM data inputs, which the hold ECO keeps.
@@ -112,6 +112,7 @@ NumPy.
 | `make layout` | synthesis to GDS in `build/flow`, then the hold and pin ECO into the variant `base_eco` and the 120 MHz timing ECO into `base_120` |
 | `make views` | the hand-off views of both revisions, checked against the flat timing and the sign-off's port slacks; it needs the results of `make signoff` |
 | `make handoff RUN=NAME` | the views, each revision's database, DEF, sign-off report, own checks and ECO count, and a SHA-256 manifest naming the commit and the run |
+| `make drc-extra` | the command's DRC alone with the kit's extra rules on both final layouts, about two hours a revision |
 | `make readings` | the figures for the integration notes: test control settling, layer density, decoupling, and the nets routed again by the 120 MHz round |
 
 The design is flat, so its timing is the sign-off's own flat timing, and no
