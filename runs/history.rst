@@ -140,7 +140,7 @@ without its extra rules, which ``[decks] extra_rules = false`` in
 size does. Two tiles of the extra rules ran for over 100 minutes without a
 result on route-3 (record "First routed passes and sign-off"). Since release
 1.2, ``make drc-extra`` runs the command's DRC with them apart from sign-off,
-and on release 1.2 it found no marker (record "Release 1.2"). The density
+and on both revisions of release 1.2 it found no marker (record "Release 1.2"). The density
 rules are not run, since
 the block has no metal fill of its own. The chip's fill covers the block and
 meets them at chip level, and the integration notes, section "Fill and

@@ -325,11 +325,16 @@ command's DRC ran once more with ``extra_rules = true`` in a copy of the
 common configuration, which ``make drc-extra`` now writes and runs. On the
 final base it took 109 minutes with ``-j 8``, most of it in the two decks
 that ran longest, the extra front-end rules (88 minutes) and the latch-up
-rules LU.c and LU.c1 (101 minutes), each on one thread. No deck found a marker::
+rules LU.c and LU.c1 (101 minutes), each on one thread. No deck found a
+marker::
 
    PASS  drc          3 of 3 items passed, 6521 s
    Number of DRC errors for maximum rule set: 0
 
+The same run on the 120 MHz revision took 86 minutes, with less beside it,
+and found no marker either::
+
+   PASS  drc          3 of 3 items passed, 5157 s
 
 What failed or went unchecked
 -----------------------------

@@ -52,7 +52,7 @@ unless a row names another run.
 | ECO share | at most 4% added, resized or moved | | 2 cells (0.004%) by `scripts/eco_count.py`, 0.005% by the command's formula | signoff-15 |
 | Router violations, antennas | none | 0, 0 | 0, 0 | signoff-15 |
 | LVS | clean | 10 of 10 items pass | 10 of 10 items pass | signoff-15 |
-| DRC (KLayout decks) | clean | no marker from the main decks, decap cells in place; none from the extra rules either | no marker from the main decks | signoff-15, `make drc-extra` on its build |
+| DRC (KLayout decks) | clean | no marker from the main decks, decap cells in place; none from the extra rules either | no marker from the main decks or the extra rules | signoff-15, `make drc-extra` on its build |
 | Static IR drop, slow | 3% per rail, base 2.85% | VDD 1.31 mV (0.12%), VSS 0.59 mV (0.05%), at 45.8 mW | VDD 1.37 mV (0.13%), VSS 0.61 mV (0.06%), at 47.7 mW | signoff-15 |
 | Power, slow corner, workload | release 1.1 goal: at most 46.6 mW and 48.5 mW, 15% below release 1.0 | 45.78 mW (clock 7.92, sequential 16.78, combinational 13.06, SRAMs 8.02); release 1.1 45.98 mW | 47.67 mW (clock 8.25, sequential 17.47, combinational 13.60, SRAMs 8.35); release 1.1 47.88 mW | signoff-15, signoff-14 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | signoff-15 |
