@@ -331,8 +331,8 @@ marker::
    PASS  drc          3 of 3 items passed, 6521 s
    Number of DRC errors for maximum rule set: 0
 
-The same run on the 120 MHz revision took 86 minutes, with less beside it,
-and found no marker either::
+The same run on the 120 MHz revision took 86 minutes and found no marker
+either::
 
    PASS  drc          3 of 3 items passed, 5157 s
 
