@@ -73,11 +73,12 @@ revision_lane() {
   fi
 
   # Start the command in a slot of its own
-  # Set RECORD=1 to write the figures to runs/signoff.csv.
+  # Set RECORD=1 to write the figures to runs/signoff.csv, and RELEASE=1 to apply the
+  # release bars in the same run.
   (
     take_slot
     stamp "signoff run ${configuration[$revision]} starts"
-    signoff run ${configuration[$revision]} -j "$jobs" ${RECORD:+--record} --out ${command_out[$revision]} \
+    signoff run ${configuration[$revision]} -j "$jobs" ${RECORD:+--record} ${RELEASE:+--release} --out ${command_out[$revision]} \
       > $logs/signoff_$revision.log 2>&1
   ) &
   local command_pid=$!
