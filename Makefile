@@ -274,13 +274,14 @@ region-charge:
 # on each revision's final GDS from make signoff. It takes about two hours a revision,
 # since each of the extra rule decks runs on one thread.
 DRC_EXTRA = build/drc_extra
+DRC_EXTRA_CONFIGURATIONS ?= acq acq_eco acq_floor
 
 .PHONY: drc-extra
 drc-extra:
 	mkdir -p $(DRC_EXTRA)
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/acq.common.toml > $(DRC_EXTRA)/acq.common.toml
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/acq.common.toml || { echo "drc-extra: no extra_rules line to turn on"; exit 1; }
-	for configuration in acq acq_eco; do \
+	for configuration in $(DRC_EXTRA_CONFIGURATIONS); do \
 		sed 's#"signoff/acq.common.toml"#"$(DRC_EXTRA)/acq.common.toml"#' signoff/$$configuration.toml \
 			> $(DRC_EXTRA)/$$configuration.toml; \
 		grep -q '"$(DRC_EXTRA)/acq.common.toml"' $(DRC_EXTRA)/$$configuration.toml || \

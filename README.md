@@ -161,7 +161,7 @@ NumPy.
 | `make eco-floor` | the energy floor in metal on the 120 MHz revision's final database, into the variant `base_floor` |
 | `make views` | the hand-off views of the three revisions, checked against the flat timing and the sign-off's port slacks; it needs the results of `make signoff` |
 | `make handoff RUN=NAME` | the views, each revision's database, DEF, sign-off report, own checks and ECO count, and a SHA-256 manifest naming the commit and the run |
-| `make drc-extra` | the command's DRC alone with the kit's extra rules on both final layouts, about two hours a revision |
+| `make drc-extra` | the command's DRC alone with the kit's extra rules on the final layouts (`DRC_EXTRA_CONFIGURATIONS` picks the configurations), about two hours a revision |
 | `make readings` | the figures for the integration notes: test control settling, layer density, decoupling, and the nets routed again by the 120 MHz round and by the energy floor |
 
 The design is flat, so its timing is the sign-off's own flat timing, and no
