@@ -91,8 +91,38 @@ remove_plain_fill eco_floor
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Connect the spares
+# Resolve pin references
+# A connection written as @cell/pin takes the net on that pin before any change. The map
+# names nets behind hold delay cells this way, since the hold repair names them anew in
+# every build.
 set map [read_table $::env(SPARE_MAP)]
+set resolved {}
+foreach row $map {
+  set connections {}
+  foreach connection [dict get $row connections] {
+    lassign [split $connection =] pin net_name
+    if { [string index $net_name 0] eq "@" } {
+      set reference [string range $net_name 1 end]
+      set slash [string last / $reference]
+      set inst [find_object Inst [string range $reference 0 [expr { $slash - 1 }]]]
+      if { $inst eq "NULL" } {
+        error "eco_floor: no cell for $net_name"
+      }
+      set iterm [$inst findITerm [string range $reference [expr { $slash + 1 }] end]]
+      if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+        error "eco_floor: no net on $net_name"
+      }
+      set net_name [[$iterm getNet] getName]
+      puts "eco_floor: [dict get $row function] $pin takes $net_name from $reference"
+    }
+    lappend connections $pin=$net_name
+  }
+  dict set row connections $connections
+  lappend resolved $row
+}
+set map $resolved
+
+# Connect the spares
 set used {}
 foreach row $map {
   set inst [find_object Inst [dict get $row instance]]
@@ -113,12 +143,33 @@ puts "eco_floor: [llength $used] spares connected"
 
 # Move the pins of existing cells
 set rewires [read_table $::env(SPARE_REWIRES)]
+set scan_links {}
 foreach row $rewires {
   set inst [find_object Inst [dict get $row instance]]
   if { $inst eq "NULL" } {
     error "eco_floor: no cell [dict get $row instance]"
   }
+  if { [dict get $row pin] eq "SCD" } {
+    lappend scan_links [list [$inst getName] [[$inst findITerm SCD] getNet]]
+  }
   move_pin $inst [dict get $row pin] [dict get $row net]
+}
+
+# Check that each new flop sits in a link of its chain
+# The map names each link by the net that fed the moved scan input in the build that it
+# was written for. In another build the chain order can differ, and the flop would then
+# branch a chain rather than join it, so each old link net must keep one scan input.
+foreach link $scan_links {
+  lassign $link name net
+  set scan_inputs 0
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getName] eq "SCD" } {
+      incr scan_inputs
+    }
+  }
+  if { $scan_inputs != 1 } {
+    error "eco_floor: the scan link into $name on [$net getName] has $scan_inputs scan inputs after the change"
+  }
 }
 puts "eco_floor: [llength $rewires] pins of existing cells moved, $created nets created"
 

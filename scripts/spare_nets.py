@@ -40,6 +40,17 @@ def find_net(name):
     return None
 
 
+# Find the net on a pin written as @cell/pin
+def pin_net(reference):
+    cell, pin = reference[1:].rsplit("/", 1)
+    for candidate in (cell, cell.replace("[", "\\[").replace("]", "\\]")):
+        instance = block.findInst(candidate)
+        if instance is not None:
+            iterm = instance.findITerm(pin)
+            return None if iterm is None else iterm.getNet()
+    return None
+
+
 def length(net):
     wire = net.getWire()
     return 0.0 if wire is None else wire.getLength() / units
@@ -66,7 +77,7 @@ for function, instance_name, cluster, connections in rows:
         iterm = instance.findITerm(pin)
         if iterm is None or iterm.getNet() is None:
             fail(f"{instance_name}/{pin} is not connected")
-        expected = find_net(name)
+        expected = pin_net(name) if name.startswith("@") else find_net(name)
         if expected is None or iterm.getNet().getName() != expected.getName():
             fail(f"{instance_name}/{pin} is on {iterm.getNet().getName()}, not on {name}")
     kind = instance_name[len(f"spare_{cluster}_"):].rsplit("_", 1)[0]

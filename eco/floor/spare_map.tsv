@@ -20,17 +20,17 @@ floor_write[2]	spare_west_00_inv_0	west_00	A=floor_write_n Y=floor_write[2]
 floor_write[3]	spare_west_01_inv_0	west_01	A=floor_write_n Y=floor_write[3]
 floor_hold_n[0]	spare_south_21_nor2_0	south_21	A=floor_write[1] B=floor[0] Y=floor_hold_n[0]
 floor_next[0]	spare_south_21_a21oi_0	south_21	A1=floor_write[1] A2=u_config/_051_ B1=floor_hold_n[0] Y=floor_next[0]
-floor_load_n[1]	spare_south_21_nand2_0	south_21	A=floor_write[1] B=net9718 Y=floor_load_n[1]
+floor_load_n[1]	spare_south_21_nand2_0	south_21	A=floor_write[1] B=@u_config/code_byte[1]$_DFF_PN0_/D Y=floor_load_n[1]
 floor_keep_n[1]	spare_south_21_nand2_1	south_21	A=floor_write_n B=floor[1] Y=floor_keep_n[1]
 floor_next[1]	spare_south_21_o21ai_0	south_21	A1=floor_load_n[1] A2=floor_load_n[1] B1=floor_keep_n[1] Y=floor_next[1]
-floor_next[2]	spare_south_21_mux2_0	south_21	S=floor_write[1] A0=floor[2] A1=net9768 X=floor_next[2]
+floor_next[2]	spare_south_21_mux2_0	south_21	S=floor_write[1] A0=floor[2] A1=@u_config/code_byte[2]$_DFF_PN0_/D X=floor_next[2]
 floor_hold_n[3]	spare_west_00_nor2_0	west_00	A=floor_write[2] B=floor[3] Y=floor_hold_n[3]
 floor_next[3]	spare_west_00_a21oi_0	west_00	A1=floor_write[2] A2=u_config/_088_ B1=floor_hold_n[3] Y=floor_next[3]
-floor_next[4]	spare_west_00_mux2_0	west_00	S=floor_write[2] A0=floor[4] A1=net10481 X=floor_next[4]
+floor_next[4]	spare_west_00_mux2_0	west_00	S=floor_write[2] A0=floor[4] A1=@u_config/code_byte[4]$_DFF_PN0_/D X=floor_next[4]
 floor_hold_n[5]	spare_west_01_nor2_0	west_01	A=floor_write[3] B=floor[5] Y=floor_hold_n[5]
 floor_next[5]	spare_west_01_a21oi_0	west_01	A1=floor_write[3] A2=u_config/_079_ B1=floor_hold_n[5] Y=floor_next[5]
-floor_next[6]	spare_west_01_mux2_0	west_01	S=floor_write[3] A0=floor[6] A1=net9785 X=floor_next[6]
-floor_next[7]	spare_south_20_mux2_0	south_20	S=floor_write[0] A0=floor[7] A1=net9750 X=floor_next[7]
+floor_next[6]	spare_west_01_mux2_0	west_01	S=floor_write[3] A0=floor[6] A1=@u_config/code_byte[6]$_DFF_PN0_/D X=floor_next[6]
+floor_next[7]	spare_south_20_mux2_0	south_20	S=floor_write[0] A0=floor[7] A1=@u_config/code_byte[7]$_DFF_PN0_/D X=floor_next[7]
 floor_not[0]	spare_west_05_inv_0	west_05	A=floor[0] Y=floor_not[0]
 compare_n[0]	spare_west_05_nor2_0	west_05	A=u_detect/product_peak[4] B=floor_not[0] Y=compare_n[0]
 compare_differ[1]	spare_west_05_xor2_0	west_05	A=u_detect/product_peak[5] B=floor[1] X=compare_differ[1]
