@@ -73,12 +73,12 @@ revision_lane() {
   fi
 
   # Start the command in a slot of its own
-  # Set RECORD=1 to write the figures to runs/signoff.csv, and RELEASE=1 to apply the
-  # release bars in the same run.
+  # Set RECORD=1 to write the figures to runs/signoff.csv. The release bars need a run
+  # of their own afterwards, since the command compares a release with the record.
   (
     take_slot
     stamp "signoff run ${configuration[$revision]} starts"
-    signoff run ${configuration[$revision]} -j "$jobs" ${RECORD:+--record} ${RELEASE:+--release} --out ${command_out[$revision]} \
+    signoff run ${configuration[$revision]} -j "$jobs" ${RECORD:+--record} --out ${command_out[$revision]} \
       > $logs/signoff_$revision.log 2>&1
   ) &
   local command_pid=$!
