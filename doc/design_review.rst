@@ -8,7 +8,8 @@ configuration changes. Rows P1 to P4 come from a reading of the plan for
 release 1.2 (spare cells, decoupling and hold repair), and were fixed in the
 plan before its implementation. Row N1 is the change of release 1.3, the energy
 floor, and rows E1 to E4 come from a reading of the plan for that release,
-which makes the change in metal alone on the 120 MHz revision. Each row names
+which makes the change in metal alone on the 120 MHz revision. Row E5 came
+from the first clean build of the three revisions. Each row names
 the test or run that is planned to cover it. Results are recorded with the
 runs, not here, except where a row says what a check was seen to do.
 
@@ -142,6 +143,11 @@ runs, not here, except where a row says what a check was seen to do.
      - Release 1.2's clean sign-off of two revisions took about 290 minutes. A third revision in series takes a clean sign-off to about 370 to 410 minutes, past the six hours that a release run is allowed.
      - A budget of stage times from the last clean run's logs. Each revision's sign-off starts as soon as its layout exists, and waste is cut. If that is not enough, the sign-off is split into two whole runs at one commit on one build.
      - the record of the release run, with its stage times
+   * - E5
+     - high
+     - The spare map was written on one build's 120 MHz database and named five data nets behind hold delay cells, such as ``net9718``. The flow's clock tree step stores its cells in another order on each run, so the hold repair numbers its cells anew. On a clean rebuild three of the five nets do not exist and one is another hold net, on ``head_payload[2]``. A rebuilt base also has other base layers than the taped-out one.
+     - The map takes those inputs from the register pins that they feed, written ``@cell/pin``, and the stage stops if a moved scan input's old net does not keep exactly one scan input. A change for silicon starts from the taped-out build's own database.
+     - the energy floor stage on run signoff-16's rebuilt base, and the scan link check, seen to fail on a map with one link moved
 
 The testbench runs stalls, tb_reset and min_resets cover the report queue, the
 time base crossing and the reset lengths, which no finding touched. The first

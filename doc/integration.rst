@@ -35,6 +35,13 @@ Energy floor). With the floor at its reset value of 0 it works as release
 1.2. In the other two revisions a write to 0x84 is ignored and does not
 restart the search.
 
+Take the energy floor revision's metal and via masks only with the base
+layers of the same build. The flow does not rebuild a layout cell for cell,
+since its clock tree step stores cells in a different order on each run, so
+a rebuild of the 120 MHz revision from its commit has other base layers. If
+your chip has taped out a build's base layers, have the energy floor made on
+that build's own final database.
+
 Outline and pins
 ----------------
 

@@ -168,7 +168,13 @@ regions of that revision. The streets still meet it.
 Release 1.3 is not yet released. The energy floor revision passed sign-off
 in trial floor-6 on release 1.2's build, but the clean ``make signoff`` of all
 three revisions at one commit, the release runs and the hand-off with the
-third revision have not run. The reference model's noise reports agree with
+third revision have not run. Run signoff-16, a first clean build, showed
+that the flow's clock tree step stores its cells in another order on each
+run, so a rebuild is another layout with other base layers, and an energy
+floor for silicon with release 1.2's base layers must be made on
+signoff-15's database. On signoff-16's base the energy floor's nets
+``floor[0]``, ``floor[2]`` and ``floor[4]`` broke the Metal4 antenna rule
+after two rounds of jumpers. The reference model's noise reports agree with
 the plan's figures to within 20% on other seeds, but no seed reproduced them
 exactly.
 

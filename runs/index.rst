@@ -52,6 +52,7 @@ detailed placement.
    120-1.2     8      a91a090   signoff-15    +0.07   0.00    +0.04  0         0         921,802
    floor-5     8      f6c6483   signoff run   -0.19   -0.44   -0.08  --        0         921,802
    floor-6     8      44fef4d   signoff run   +0.07   0.00    +0.04  --        0         921,802
+   base-s16    8      1b31a44   signoff-16    +0.15   0.00    +0.04  0         0         921,750
    ==========  =====  ========  ============  ======  ======  =====  ========  ========  =============
 
 The global route overflows of grt-1 to grt-4 are after two congestion
@@ -106,7 +107,13 @@ the energy floor revision's metal-only change on signoff-15's 120 MHz
 database, each checked by ``signoff run signoff/acq_floor.toml`` on that
 build. Floor-5 missed setup and hold on the floor's own paths, and floor-6
 met them (record "Release 1.3, the energy floor in metal"). Their cell area
-is that of the 120 MHz revision, since no cell changed.
+is that of the 120 MHz revision, since no cell changed. Base-s16 is the base
+of signoff-16, the first clean ``make signoff`` of the three revisions, which
+started at 1b31a44 and moved to 4a50987 during its hold ECO. It is another
+layout of the same netlist as base-1.2, since the flow's clock tree step
+does not repeat cell for cell, and its sign-off ran by hand (record "Release
+1.3, the energy floor in metal", section "A clean build of the three
+revisions").
 
 The records below explain the runs that decided something.
 

@@ -6,8 +6,10 @@ revision of release 1.2 by a change in metal alone on its spare cells. The
 base layers count as taped out, so every cell keeps its master and its place,
 and only the metal and via masks change. The base revision at 115.2 MHz and
 the 120 MHz revision stay as released in 1.2. This record covers the work
-up to the patched revision's sign-off on release 1.2's own build. The clean
-release run of all three revisions is still to come.
+up to the patched revision's sign-off on release 1.2's own build, and a first
+clean build of all three revisions, run signoff-16, which showed that the
+flow does not rebuild the base cell for cell. The release run of all three
+revisions at one commit is still to come.
 
 Noise reports without a floor
 -----------------------------
@@ -221,6 +223,12 @@ The mutants caught 30 of 30 and 18 of 20 in control logic. One mutant fell on
 the new pass condition, ``product_saturated`` inverted, and was caught, and
 the two survivors are the lost resets of release 1.2.
 
+``make drc-extra DRC_EXTRA_CONFIGURATIONS=acq_floor`` then ran the command's
+DRC with the kit's extra rules on floor-6's GDS, at commit 68e14ab, and found
+no marker in 172 minutes::
+
+   PASS  drc          3 of 3 items passed, 10338 s
+
 ``make views``, limited to the energy floor revision, then wrote its
 Liberty, netlist, SPEF, constraints and abstract from the same build in 14
 minutes. All 24 Liberty figures lay within 2 ps of the flat timing, and the
@@ -335,13 +343,137 @@ record it, it is split into ``make signoff`` of the two release 1.2
 revisions and a target of its own for the energy floor revision, on the same
 build at the same commit.
 
+A clean build of the three revisions
+------------------------------------
+
+Run signoff-16 is ``make signoff`` with ``JOBS=6 NUM_CORES=8 RECORD=1`` on a
+clean clone with an empty home folder. It started at commit 1b31a44. For its
+first 35 minutes a CI run shared the machine, and for its first three hours
+``make drc-extra`` on floor-6 did, so its stage times run long.
+
+The base does not rebuild cell for cell
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signoff-16's base equals signoff-15's up to detailed placement, where the
+flow's step table gives the same database checksum at every step. The clock
+tree step then differs::
+
+   signoff-15   4_1_cts   137 s   6816e5b7c75713384d09
+   signoff-16   4_1_cts   177 s   045216014b249c2cebf2
+
+The step was run once more by hand from signoff-16's own placed database,
+with the same settings and 8 threads, and gave a third checksum,
+``adbcd0b649fca4558b1d``. Its log equals signoff-16's line for line apart from
+run times, and its cells, places and connections are the same, but the cells
+are stored in another order. Later steps follow that order. The scan chains
+are ordered by clock leaf with a stable sort, so ties fall differently, and
+the hold repair inside the step picks other cells. Against signoff-15, the
+base after the tree step has 409 cells with other names, 140 cells moved or
+resized and 565 nets with other pins, and the scan wire after reordering is
+349,298 um against 349,406 um.
+
+So a clean rebuild at release 1.2's commit makes another layout of the same
+netlist, with other base layers. It signs off like the first, but its masks
+are not release 1.2's. A metal-only change for silicon whose base layers are
+release 1.2's must start from signoff-15's own database, as trial floor-6
+did, and a clean rebuild is a trial of the flow, not of those masks.
+
+The spare map by pin
+~~~~~~~~~~~~~~~~~~~~
+
+The map was written on signoff-15's 120 MHz database, and five of its data
+connections named nets behind hold delay cells, such as ``net9718``, the
+configuration write data bit 1 behind ``hold9727``. On signoff-16's base,
+three of those five nets do not exist, and ``net9768`` is another hold net,
+on ``head_payload[2]``. The stage would have stopped on three undriven nets,
+or loaded floor bit 2 from the report queue.
+
+The map now writes those five inputs as ``@u_config/code_byte[1]$_DFF_PN0_/D``
+and so on, the net on the pin of the register that the write data bit feeds,
+taken before any change. The stage also checks each moved scan input: the
+net that fed it before must keep exactly one scan input, so a new flop that
+would branch a chain in another chain order stops the stage. That check was
+seen to fail on a map with floor[0]'s scan input moved to another link::
+
+   eco_floor: the scan link into u_code_store/g_byte\[120\].chips\[5\]$_DFF_PN0_ on u_code_store/g_byte\[120\].chips\[4\] has 0 scan inputs after the change
+
+On signoff-15's database the five references give the same nets as before,
+the stage's connections are the same 131 nets, and ``scripts/spare_nets.py``
+writes the same table for floor-6. On signoff-16's hold-repaired base they
+give ``net9720``, ``net9769``, ``net10480``, ``net9785`` and ``net9752``, and
+all eight scan links and four clock leaves hold.
+
+The clone moved to commit 4a50987, which carries this change and the extra
+DRC target, during the hold ECO, so the run is not one run at one commit.
+
+Sign-off runs of signoff-16
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/signoff.sh`` at 1b31a44 passed ``--record`` and ``--release`` to the
+command in one run, so that a release would need no second run. The command
+refuses that::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Each lane's sign-off therefore stopped at once, and its droop table and
+clock reports, which read the command's results, failed after it. The
+script passes ``--record`` alone again from commit 50a754b. The commands
+were started by hand on the clone, each with ``--record``, ``-j 6`` and the
+lane's output folder, and the droop table and clock reports after them with
+the lane's own commands. The other own checks ran in the lanes as written.
+
+The base passed::
+
+   SIGNOFF PASS acq: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+Its figures differ from signoff-15's as a second layout's would. Setup at
+the slow corner is +0.152 ns (+0.202 in signoff-15), hold +0.113, +0.061 and
++0.036 ns at the slow, typical and fast corners (+0.128, +0.072, +0.044),
+shift setup +1.624 ns, power 45.77 mW, static drop 1.23 mV, clock slew at
+the registers 135 ps, port skew 0.425 ns and 54,699 cells. Its port
+registers are clocked by 1.281 ns at the slow corner and the bank leads are
+0.870 to 0.987 ns. Scan shift (7,211 flops in 2,110 cycles), the four-state
+reset, the floorplan, the spares, TopMetal2, the feed points and the frame
+against release 1.0 passed, and the droop table reads south 9.95%, west
+9.84% and streets 11.76% to 12.26%.
+
+The 120 MHz ECO on this base resized six cells and moved one, where
+signoff-15's resized two and moved one, 0.01% of the base against the 4%
+allowed, and the frame, pins, SRAMs and grid stayed equal.
+
+The energy floor stage connected the same 61 spares and 131 nets as in
+floor-6, and routed them without a router violation, but three long floor
+nets broke the Metal4 antenna rule, and two rounds of jumpers with those
+nets routed again did not clear them::
+
+   eco_floor: antenna violations on floor[2], floor[4], floor[0]
+   eco_floor: antenna violations on floor[2], floor[4], floor[0]
+
+The worst pins are ``spare_west_04_inv_0/A`` on ``floor[2]`` at a cumulative
+Metal4 ratio of 586 and ``spare_west_05_inv_0/A`` on ``floor[0]`` at 429,
+against 200. These nets run from the floor flops in the south band to the
+comparator in the west strip, and ``floor[2]`` was 811 um long in floor-6. On signoff-15's base the
+router laid them out within the rule. A map that puts a spare buffer of the
+west strip on each such net near its west loads, as floor-5 did for
+``floor[7]``, would cut the Metal4 runs, and it has not been tried.
+
 What failed or went unchecked
 -----------------------------
 
 * The clean ``make signoff`` of the three revisions at one commit has not
   run, nor have ``signoff run --release`` on the three configurations or
   ``make handoff`` with the energy floor revision. Release 1.3 is therefore
-  not released, and the figures above come from trials on signoff-15's build.
+  not released, and the energy floor revision's sign-off figures come from
+  trial floor-6 on signoff-15's build.
+* Signoff-16 is not a release run. It moved from commit 1b31a44 to 4a50987
+  during its hold ECO, its sign-off commands and the droop and clock reports
+  after them ran by hand, and a CI run and ``make drc-extra`` shared the
+  machine with its first hours.
+* A rebuild does not repeat the base cell for cell, so release 1.2 cannot be
+  rebuilt to the same masks from its commit, and release 1.3's masks fit
+  only the base layers of the build that they were made on.
+* On signoff-16's base the energy floor breaks the Metal4 antenna rule on
+  three nets, and no fix has been tried.
 * Floor-6's stage ran with ``make eco-floor``'s settings but was started by
   hand with the scratch folders of the trials, and its final report and GDS
   likewise.

@@ -39,8 +39,10 @@ its Liberty and SDC checks (record "Release 1.2"). The final base holds 892
 hold delay cells against 1,873 in release 1.1. The flow ran at commit
 880988c and the ECOs at a91a090, the new freeze. Release 1.1 (commit
 73ab348, run signoff-14), 1.0 (commit 0db006b) and 1.0.1 (commit 9cd23eb)
-stay reproducible from their commits. The table gives signoff-15's figures
-unless a row names another run.
+can be rebuilt from their commits. A rebuild is another layout of the same
+netlist, not the same cells and wires, since the flow's clock tree step
+stores its cells in a different order on each run. The table gives
+signoff-15's figures unless a row names another run.
 
 Release 1.3, the energy floor revision, is in progress. Its patch, model,
 case, spare map and metal-only layout stage are committed. Trial floor-6 ran
@@ -48,10 +50,20 @@ case, spare map and metal-only layout stage are committed. Trial floor-6 ran
 and `signoff run signoff/acq_floor.toml --record` on that build gave
 SIGNOFF PASS (record "Release 1.3, the energy floor in metal"). Its
 hand-off views, written by `make views` on that build, agree with the flat
-timing within 2 ps and with the sign-off's port slacks. The clean `make signoff`
-of all three revisions at one commit, the release runs and the hand-off with
-the third revision have not run yet, so release 1.2 stays the released
-block. The second table compares the energy floor revision with release
+timing within 2 ps and with the sign-off's port slacks, and the kit's extra DRC
+rules found no marker in it (`make drc-extra`).
+
+Run signoff-16, the first clean `make signoff` of all three revisions, showed
+that the flow does not rebuild the base cell for cell: its clock tree step
+stores the cells in another order on each run, and the hold repair and scan
+order follow. The energy floor map named five nets of signoff-15's build, so
+it now takes them by pin, and the stage checks each scan link (commit
+4a50987, to which the run moved during its hold ECO). On that rebuilt base
+the base revision passed sign-off, and the energy floor stage routed clean
+but left three floor nets over the Metal4 antenna rule. The release run at
+one commit, the release runs and the hand-off have not run, so release 1.2
+stays the released block (record "Release 1.3, the energy floor in metal",
+section "A clean build of the three revisions"). The second table compares the energy floor revision with release
 1.2's 120 MHz revision.
 
 | Target | Specification | Base, 115.2 MHz | 120 MHz revision | Runs |
@@ -98,7 +110,7 @@ block. The second table compares the energy floor revision with release
 | Clock slew at the registers, typical; port skew | 150 ps; 0.5 ns | 140 ps; 0.421 ns | 140 ps; 0.421 ns |
 | Port registers' clock, slow; bank lead | by 1.9 ns; about 0.8 ns | 1.30 ns; 0.870 to 1.016 ns | 1.30 ns; 0.870 to 1.016 ns |
 | Static IR drop, VDD, slow | 3% | 1.37 mV | 1.37 mV |
-| DRC, LVS, antennas, router | clean | clean | clean |
+| DRC, LVS, antennas, router | clean | clean | clean; no marker from the extra rules either (`make drc-extra` on floor-6) |
 | Scan chains 0 to 6 | within one flop | 1,022 to 1,023 flops | 1,023 to 1,024 flops; scan shift, four-state, floorplan and frame checks pass |
 | First-order droop | 10% in every region | south 9.96%, west 9.83%, streets 11.76% to 12.25% | south 9.97%, west 9.89%, streets 11.76% to 12.25% (streets missed) |
 | Spare reach rule | 250 um, 8 flops and 30 gates within 500 um | met exactly | not met in the south band and west strip: 192 cells short of 8 flops (fewest 5), 473 short of 30 gates (fewest 18); the streets still meet it |
@@ -139,6 +151,8 @@ Open, with the reasons in full in the record "Project history", section "Open it
 * The kit's density rules are not run, since the block has no fill of its own and the chip fills it. The extra DRC rules run apart from sign-off (`make drc-extra`), since they take about two hours a revision.
 * The streets' first-order droop is 11.8% to 12.3% of the supply against the 10% budget, since their free rows cannot hold enough decap. No dynamic drop analysis has run.
 * Release 1.3's clean `make signoff` of all three revisions at one commit, its release runs and the hand-off with the energy floor revision.
+* The flow does not rebuild a layout cell for cell, so a clean run's base layers are not release 1.2's. An energy floor for a chip that taped out release 1.2 must be made on signoff-15's own database, as trial floor-6 was.
+* On signoff-16's rebuilt base the energy floor's nets `floor[0]`, `floor[2]` and `floor[4]` break the Metal4 antenna rule (ratios up to 586 against 200) after two rounds of jumpers. Spare buffers on those nets near the west strip have not been tried.
 * The spare clusters meet the reach rule exactly at the ends of the streets and at the south band's corners. In the energy floor revision, which uses 61 spares, the rule is not met in the south band and the west strip.
 * The reference model's noise reports match the plan's figures only to within 20%, on no one seed exactly.
 * 584 of the 892 hold delay cells could still go at zero margin, most of them on the chains into the SRAM data inputs, which the hold ECO keeps.
