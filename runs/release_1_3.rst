@@ -439,7 +439,9 @@ against release 1.0 passed, and the droop table reads south 9.95%, west
 
 The 120 MHz ECO on this base resized six cells and moved one, where
 signoff-15's resized two and moved one, 0.01% of the base against the 4%
-allowed, and the frame, pins, SRAMs and grid stayed equal.
+allowed, and the frame, pins, SRAMs and grid stayed equal. Its sign-off
+command had passed 28 checks, with none failed, when this record was
+written, and its verdict, droop table and clock reports are not recorded.
 
 The energy floor stage connected the same 61 spares and 131 nets as in
 floor-6, and routed them without a router violation, but three long floor
