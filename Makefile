@@ -65,7 +65,7 @@ picture-final:
 	openroad -python -exit scripts/layout_png.py $(FINAL)/6_final.odb runs/layout.png
 
 # Layout to GDS
-.PHONY: layout place-check-final views signoff
+.PHONY: layout place-check-final views
 
 layout:
 	$(ORFS) finish
@@ -291,8 +291,16 @@ drc-extra:
 	done
 
 # Full sign-off from a clean build
+# signoff-base-120 and then signoff-floor make the same run in two calls on one build.
+.PHONY: signoff signoff-base-120 signoff-floor
 signoff:
 	bash scripts/signoff.sh
+
+signoff-base-120:
+	REVISIONS="base 120" bash scripts/signoff.sh
+
+signoff-floor:
+	REVISIONS=floor bash scripts/signoff.sh
 
 # Gate netlist checks
 NETLIST ?= $(FINAL)/6_final.v

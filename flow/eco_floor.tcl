@@ -247,10 +247,14 @@ append route_args " -verbose 1"
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/eco_floor_route_drc.rpt] $route_args]
 detailed_route {*}$route_args
 
-# Repair antennas with jumpers
-# The base layers are taped out, so no diode can be added. A jumper on the global
-# route before the detailed route made the router take up every net's wires again, so
-# jumpers go in only on the nets that break the rule, whose wires are then routed anew.
+# Repair antennas by the choice of layer
+# The base layers are taped out, so no diode can be added. A long floor net breaks the
+# rule where the router hops over a blocked Metal4 track through Metal5 near its driver,
+# since the Metal4 run on to the far gates then lacks the driver's diffusion while
+# Metal4 is made. Such a net is routed again on guides widened by one gcell, copied to
+# Metal2 and Metal3 and kept out of Metal5, so that the router goes round the block
+# below Metal5. Jumpers from repair_antennas act on the global route, which the detailed
+# router no longer reads here, and did not clear these nets.
 proc antenna_nets { report } {
   set nets {}
   set file [open $report]
@@ -262,24 +266,54 @@ proc antenna_nets { report } {
   close $file
   return $nets
 }
+
+proc widen_guides { net margin } {
+  set tech [ord::get_db_tech]
+  set die [$::block getDieArea]
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  $net clearGuides
+  foreach entry $boxes {
+    lassign $entry layer x0 y0 x1 y1
+    switch $layer {
+      Metal5 { set layers {Metal3 Metal4} }
+      Metal2 - Metal4 { set layers {Metal2 Metal3 Metal4} }
+      default { set layers [list $layer] }
+    }
+    set box [odb::new_Rect [expr { max($x0 - $margin, [$die xMin]) }] [expr { max($y0 - $margin, [$die yMin]) }] \
+      [expr { min($x1 + $margin, [$die xMax]) }] [expr { min($y1 + $margin, [$die yMax]) }]]
+    foreach name $layers {
+      set guide_layer [$tech findLayer $name]
+      odb::dbGuide_create $net $guide_layer $guide_layer $box 0
+    }
+  }
+}
+
+set grid_x [[$block getGCellGrid] getGridX]
+set gcell [expr { [lindex $grid_x 1] - [lindex $grid_x 0] }]
 set antenna_report $::env(REPORTS_DIR)/eco_floor_antennas.log
 set rounds 0
 while { [check_antennas -report_file $antenna_report] && $rounds < 2 } {
+  incr rounds
   set nets [antenna_nets $antenna_report]
-  puts "eco_floor: antenna violations on [join $nets {, }]"
-  repair_antennas -jumper_only
+  puts "eco_floor: antenna violations on [join $nets {, }], routed again on guides widened by $rounds gcells"
   foreach name $nets {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    set wire [$net getWire]
     if { $wire ne "NULL" } {
       odb::dbWire_destroy $wire
     }
+    widen_guides $net [expr { $rounds * $gcell }]
   }
   detailed_route {*}$route_args
-  incr rounds
 }
 if { [check_antennas -report_file $antenna_report] } {
-  puts "eco_floor: antenna violations remain after $rounds rounds on [join [antenna_nets $antenna_report] {, }]"
+  error "eco_floor: antenna violations remain after $rounds rounds on [join [antenna_nets $antenna_report] {, }]"
 }
+puts "eco_floor: no antenna violation after $rounds repair rounds"
 if { ![design_is_routed] } {
   error "eco_floor: the design has unrouted nets"
 }

@@ -9,8 +9,22 @@ flow=build/flow/results/ihp-sg13g2/acq
 out=${SIGNOFF_OUT:-build/signoff/full}
 logs=${SIGNOFF_LOGS:-build/checks}
 jobs=${JOBS:-6}
+
+# Choose the revisions
+# The two release 1.2 revisions and the energy floor revision can run as two calls on
+# one build, REVISIONS="base 120" and then REVISIONS=floor, when one run of all three
+# would not fit in the time at hand.
+revisions=${REVISIONS:-base 120 floor}
+case "$revisions" in
+  "base 120 floor"|"base 120"|floor) ;;
+  *) echo "signoff: REVISIONS must be 'base 120 floor', 'base 120' or 'floor', not '$revisions'"; exit 2 ;;
+esac
+wanted() {
+  [[ " $revisions " == *" $1 "* ]]
+}
+
 mkdir -p build/checks $logs
-results_file=$logs/results.txt
+results_file=$logs/results_${revisions// /_}.txt
 : > $results_file
 started=$(date +%s)
 
@@ -193,23 +207,39 @@ run_stage() {
   return $status
 }
 
-run_stage base finish && run_stage base_eco eco && {
-  revision_lane base > $logs/lane_base.log 2>&1 &
-  lane_pid[base]=$!
-  run_stage 120 eco-120
-} && {
-  revision_lane 120 > $logs/lane_120.log 2>&1 &
-  lane_pid[120]=$!
-  run_stage floor_synth floor-synth
-} && run_stage floor eco-floor && {
-  revision_lane floor > $logs/lane_floor.log 2>&1 &
-  lane_pid[floor]=$!
-}
+built=0
+if wanted base; then
+  run_stage base finish && run_stage base_eco eco && {
+    revision_lane base > $logs/lane_base.log 2>&1 &
+    lane_pid[base]=$!
+    run_stage 120 eco-120
+  } && {
+    revision_lane 120 > $logs/lane_120.log 2>&1 &
+    lane_pid[120]=$!
+  }
+  built=$?
+else
+  # Check that the 120 MHz revision of this build is current
+  # The energy floor starts from it, so make must have nothing left to redo there.
+  echo "signoff: make -q $PWD/$flow/base_120/6_final.gds"
+  make -q $PWD/$flow/base_120/6_final.gds
+  built=$?
+  record flow_120_current $built
+  if [ $built -eq 0 ]; then
+    echo "signoff: the 120 MHz revision of this build is current: $(md5sum < $flow/base_120/6_final.odb | cut -c 1-20)"
+  fi
+fi
+if wanted floor && [ $built -eq 0 ]; then
+  run_stage floor_synth floor-synth && run_stage floor eco-floor && {
+    revision_lane floor > $logs/lane_floor.log 2>&1 &
+    lane_pid[floor]=$!
+  }
+fi
 flock -u $flow_fd
 exec {flow_fd}>&-
 
 # Wait for the lanes
-for revision in base 120 floor; do
+for revision in $revisions; do
   if [ -n "${lane_pid[$revision]:-}" ]; then
     wait ${lane_pid[$revision]}
     echo "signoff: lane $revision"
