@@ -8,8 +8,8 @@ configuration changes. Rows P1 to P4 come from a reading of the plan for
 release 1.2 (spare cells, decoupling and hold repair), and were fixed in the
 plan before its implementation. Row N1 is the change of release 1.3, the energy
 floor, and rows E1 to E4 come from a reading of the plan for that release,
-which makes the change in metal alone on the 120 MHz revision. Row E5 came
-from the first clean build of the three revisions. Each row names
+which makes the change in metal alone on the 120 MHz revision. Rows E5 and E6
+came from the first clean build of the three revisions. Each row names
 the test or run that is planned to cover it. Results are recorded with the
 runs, not here, except where a row says what a check was seen to do.
 
@@ -148,6 +148,11 @@ runs, not here, except where a row says what a check was seen to do.
      - The spare map was written on one build's 120 MHz database and named five data nets behind hold delay cells, such as ``net9718``. The flow's clock tree step stores its cells in another order on each run, so the hold repair numbers its cells anew. On a clean rebuild three of the five nets do not exist and one is another hold net, on ``head_payload[2]``. A rebuilt base also has other base layers than the taped-out one.
      - The map takes those inputs from the register pins that they feed, written ``@cell/pin``, and the stage stops if a moved scan input's old net does not keep exactly one scan input. A change for silicon starts from the taped-out build's own database.
      - the energy floor stage on run signoff-16's rebuilt base, and the scan link check, seen to fail on a map with one link moved
+   * - E6
+     - high
+     - On a rebuilt base the router hops over a blocked Metal4 track through Metal5 near the driver of a long floor net. The 570 um Metal4 run and its far gates then lack the driver's diffusion while Metal4 is made, and ``floor[0]``, ``floor[2]`` and ``floor[4]`` break the rule at ratios up to 586 against 200. No diode can be added, and jumpers on the global route did not reach the wires. The stage only printed the faults and wrote the GDS.
+     - The stage routes such a net again on its guides widened by one gcell, copied to Metal2 and Metal3 and kept out of Metal5, then by two gcells, and stops on any fault left.
+     - a repair round on signoff-16's patched database, and ``make signoff-floor`` on that build
 
 The testbench runs stalls, tb_reset and min_resets cover the report queue, the
 time base crossing and the reset lengths, which no finding touched. The first

@@ -295,8 +295,12 @@ proc widen_guides { net margin } {
 set grid_x [[$block getGCellGrid] getGridX]
 set gcell [expr { [lindex $grid_x 1] - [lindex $grid_x 0] }]
 set antenna_report $::env(REPORTS_DIR)/eco_floor_antennas.log
+set antenna_rounds 2
+if { [info exists ::env(ANTENNA_ROUNDS)] } {
+  set antenna_rounds $::env(ANTENNA_ROUNDS)
+}
 set rounds 0
-while { [check_antennas -report_file $antenna_report] && $rounds < 2 } {
+while { [check_antennas -report_file $antenna_report] && $rounds < $antenna_rounds } {
   incr rounds
   set nets [antenna_nets $antenna_report]
   puts "eco_floor: antenna violations on [join $nets {, }], routed again on guides widened by $rounds gcells"

@@ -174,7 +174,11 @@ run, so a rebuild is another layout with other base layers, and an energy
 floor for silicon with release 1.2's base layers must be made on
 signoff-15's database. On signoff-16's base the energy floor's nets
 ``floor[0]``, ``floor[2]`` and ``floor[4]`` broke the Metal4 antenna rule
-after two rounds of jumpers. The reference model's noise reports agree with
+after two rounds of jumpers. The stage now routes such nets again on widened
+guides below Metal5, which cleared them in trial floor-7 on that build. A
+sign-off of all three revisions takes longer than a session, so the release
+runs as ``make signoff-base-120`` and then ``make signoff-floor`` on one
+clone at one commit, in two sessions. The reference model's noise reports agree with
 the plan's figures to within 20% on other seeds, but no seed reproduced them
 exactly.
 

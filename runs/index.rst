@@ -53,6 +53,7 @@ detailed placement.
    floor-5     8      f6c6483   signoff run   -0.19   -0.44   -0.08  --        0         921,802
    floor-6     8      44fef4d   signoff run   +0.07   0.00    +0.04  --        0         921,802
    base-s16    8      1b31a44   signoff-16    +0.15   0.00    +0.04  0         0         921,750
+   floor-7     8      ba560f8   signoff run   +0.06   0.00    +0.04  --        0         921,762
    ==========  =====  ========  ============  ======  ======  =====  ========  ========  =============
 
 The global route overflows of grt-1 to grt-4 are after two congestion
@@ -113,7 +114,9 @@ started at 1b31a44 and moved to 4a50987 during its hold ECO. It is another
 layout of the same netlist as base-1.2, since the flow's clock tree step
 does not repeat cell for cell, and its sign-off ran by hand (record "Release
 1.3, the energy floor in metal", section "A clean build of the three
-revisions").
+revisions"). Floor-7 is ``make signoff-floor`` on signoff-16's build, with the
+antenna repair round; its sign-off failed only the comparison with floor-6's
+record.
 
 The records below explain the runs that decided something.
 

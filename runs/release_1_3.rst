@@ -343,6 +343,22 @@ record it, it is split into ``make signoff`` of the two release 1.2
 revisions and a target of its own for the energy floor revision, on the same
 build at the same commit.
 
+Signoff-16 then gave the times of a full run under load: 159 minutes to the
+base's layout, 77 for the hold ECO, 31 for the 120 MHz ECO, 1 for the
+patched synthesis and 77 for the energy floor stage with its two extra
+routes, and each sign-off command took about 55 minutes. A full run of the
+three revisions, started first in a session, would thus end at 330 to 390
+minutes, and a session must land within 360 with the record written. The
+release therefore runs in the two calls that ``make signoff-base-120`` and
+``make signoff-floor`` make, each in a session of its own, on one clone at
+one commit. The second call first asks make whether anything in the 120 MHz
+revision is left to redo, and records the check as ``flow_120_current``, so
+it cannot build the floor on another base. A dry run of
+``scripts/signoff.sh`` with stub commands in place of the tools recorded 27
+checks for the first call, 17 for the second and 43 for all three, and the
+second call stopped at once with ``flow_120_current`` failed when the stub of
+make reported work left.
+
 A clean build of the three revisions
 ------------------------------------
 
@@ -455,15 +471,120 @@ The worst pins are ``spare_west_04_inv_0/A`` on ``floor[2]`` at a cumulative
 Metal4 ratio of 586 and ``spare_west_05_inv_0/A`` on ``floor[0]`` at 429,
 against 200. These nets run from the floor flops in the south band to the
 comparator in the west strip, and ``floor[2]`` was 811 um long in floor-6. On signoff-15's base the
-router laid them out within the rule. A map that puts a spare buffer of the
-west strip on each such net near its west loads, as floor-5 did for
-``floor[7]``, would cut the Metal4 runs, and it has not been tried.
+router laid them out within the rule.
+
+Antenna repair on the rebuilt base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the three nets runs about 570 um north on Metal4, and each has one
+or two short hops through Metal5 within 90 um of its driver, where the
+router met a blocked Metal4 track in the south band::
+
+   floor[0]   Metal2 13 um   Metal3 101 um   Metal4 572 um   Metal5 2 um   Via4 4
+   floor[2]   Metal2 1 um    Metal3 241 um   Metal4 570 um   Metal5 1 um   Via4 2
+   floor[4]   Metal2 13 um   Metal3 31 um    Metal4 570 um   Metal5 1 um   Via4 2
+
+While Metal4 is made, the long run and the far gates are therefore cut off
+from the driver's diffusion, and the far gates carry the whole run. In
+floor-6 the same nets had no Metal5 at all and met the rule. The two rounds
+of ``repair_antennas -jumper_only`` left the nets in violation. Its jumpers
+go on the global route, and nothing in those rounds carried them into the
+detailed router's guides. A trial that narrowed the global route of the three
+nets to Metal2 to Metal4 gave the same ratios to the hundredth, since the
+incremental global router kept their old routes, and the detailed router
+refuses such a range while other nets' guides use Metal5::
+
+   [ERROR DRT-0155] Guide in net bin_im\[15\] uses layer Metal5 (10) that is outside the allowed routing range [Metal2 (4), Metal4 (8)] with via access on [Metal1 (2)].
+
+The stage now routes a net that breaks the rule again on its own guides,
+widened by one gcell (7.2 um), copied to Metal2 and Metal3, and with its
+Metal5 guides moved to Metal3 and Metal4, so that the router can go round
+the blocked track below Metal5. A second round widens them by two gcells,
+and a fault left after it stops the stage. Before, the stage only printed
+the faults and went on to write the GDS, as it did in signoff-16. The stop
+was seen on floor-7's patched database with three antenna diodes of the base
+cut off their nets and the rounds set to none (``ANTENNA_ROUNDS=0``), which
+ran the stage's own section of ``flow/eco_floor.tcl``::
+
+   eco_floor: antenna violations remain after 0 rounds on g_street\[0\].u_street/g_bank\[0\].port_b_data\[0\], eco_load_1_net10806
+ A trial of
+that round on signoff-16's patched database, with 7 threads, took 24
+minutes, ended with no router violation, and cleared all three nets::
+
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+.. table:: Wires of the three nets before and after the repair round
+
+   =========  ===============================  ===============================
+   Net        signoff-16's stage               after the repair round
+   =========  ===============================  ===============================
+   floor[0]   Metal4 572 um, Metal5 2 um       Metal2 466 um, Metal4 111 um
+   floor[2]   Metal4 570 um, Metal5 1 um       Metal3 239 um, Metal4 544 um
+   floor[4]   Metal4 570 um, Metal5 1 um       Metal2 456 um, Metal4 129 um
+   =========  ===============================  ===============================
+
+Trial floor-7 ran ``make signoff-floor`` at commit ba560f8 on signoff-16's
+clone, with ``JOBS=6 NUM_CORES=8``, an empty home folder and a CI run beside
+it for its first 30 minutes. Its first route gave the same three faults,
+and one repair round cleared them in 21 minutes, with 18 router violations
+cleared in two passes::
+
+   eco_floor: antenna violations on floor[2], floor[4], floor[0], routed again on guides widened by 1 gcells
+   eco_floor: no antenna violation after 1 repair rounds
+   eco_floor: no cell added, removed, moved or resized
+
+The stage took 53 minutes and the call 112. All 16 own checks passed:
+the current 120 MHz revision, the two flow stages, the feed points, scan
+shift (7,219 flops in 2,112 cycles), the four-state reset, the floorplan,
+the spares (61 used, reach rule not met as on floor-6), TopMetal2, the frame,
+the ECO count (0 cells added, resized, moved or removed against signoff-16's
+120 MHz revision), the spare net lengths, the droop table and the three
+clock reports. The sign-off command passed 30 checks and failed one::
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail excepted_endpoints: 14580, recorded as 14582 (within 0.02)
+   SIGNOFF FAIL acq_floor (not signed off): 30 passed; failed: record; not applicable: lock, levels, faults
+
+The run had no ``--record``, so the command compared its figures with
+floor-6's rows in ``runs/signoff.csv``, which come from another base. The
+hold repair of signoff-16's base gives two fewer excepted endpoints. The
+record stays floor-6's, since a release on a new build writes its own with
+``RECORD=1`` first. Floor-7 is therefore a trial of the stage and the second
+call on a rebuilt base, not a sign-off.
+
+.. table:: Energy floor revision on two builds
+
+   ==========================  ===================  ===================
+   Figure                      floor-6, signoff-15  floor-7, signoff-16
+   ==========================  ===================  ===================
+   Setup, func, slow           +0.068 ns            +0.059 ns
+   Hold, slow / typical / fast +0.128 / +0.072 /    +0.112 / +0.060 /
+                               +0.044 ns            +0.035 ns
+   Setup, shift, slow          +1.683 ns            +1.593 ns
+   Power, slow, workload       47.72 mW             47.71 mW
+   Static drop, VDD            1.37 mV              1.28 mV
+   Cells changed               0                    0
+   Antenna faults, stage       0 after the route    3, 0 after one round
+   Router violations           0                    0
+   Port registers, slow        1.30 ns              1.286 ns
+   Bank lead, slow             0.870 to 1.016 ns    0.870 to 0.987 ns
+   Droop, south / west         9.97% / 9.89%        9.96% / 9.90%
+   ==========================  ===================  ===================
+
+The routed lengths of the 61 spares' output nets came within 12 um of
+floor-6's, the most on ``floor[2]``, 808.0 um against 819.3 um, and 8,828 um
+in all against 8,878 um. On signoff-15's own database the stage at
+ba560f8 ran no repair round and wrote floor-6's database bit for bit (the
+same MD5 sum, ``6abaffbf26c8b5191b0c...``, and the same DEF), so the
+detailed route repeats on the same input with the same 8 threads, and
+floor-6 stands as the stage now makes it.
 
 What failed or went unchecked
 -----------------------------
 
-* The clean ``make signoff`` of the three revisions at one commit has not
-  run, nor have ``signoff run --release`` on the three configurations or
+* The clean sign-off of the three revisions at one commit, as the two calls
+  above, has not run, nor have ``signoff run --release`` on the three configurations or
   ``make handoff`` with the energy floor revision. Release 1.3 is therefore
   not released, and the energy floor revision's sign-off figures come from
   trial floor-6 on signoff-15's build.
@@ -474,8 +595,16 @@ What failed or went unchecked
 * A rebuild does not repeat the base cell for cell, so release 1.2 cannot be
   rebuilt to the same masks from its commit, and release 1.3's masks fit
   only the base layers of the build that they were made on.
-* On signoff-16's base the energy floor breaks the Metal4 antenna rule on
-  three nets, and no fix has been tried.
+* On signoff-16's base the energy floor's first route breaks the Metal4
+  antenna rule on three nets. The repair round clears them there, but it
+  rests on the router finding room below Metal5, and a build where it does
+  not would stop the stage after two rounds.
+* Floor-7's sign-off failed its comparison with the record, which holds
+  floor-6's figures, and the 120 MHz revision of signoff-16 has no recorded
+  verdict, so of signoff-16's build only the base is signed off.
+* The split calls ``make signoff-base-120`` and ``make signoff-floor`` were
+  tried with stub commands, and the second also for real in floor-7, but the
+  first has not run with the tools.
 * Floor-6's stage ran with ``make eco-floor``'s settings but was started by
   hand with the scratch folders of the trials, and its final report and GDS
   likewise.

@@ -60,10 +60,19 @@ order follow. The energy floor map named five nets of signoff-15's build, so
 it now takes them by pin, and the stage checks each scan link (commit
 4a50987, to which the run moved during its hold ECO). On that rebuilt base
 the base revision passed sign-off, and the energy floor stage routed clean
-but left three floor nets over the Metal4 antenna rule. The release run at
-one commit, the release runs and the hand-off have not run, so release 1.2
-stays the released block (record "Release 1.3, the energy floor in metal",
-section "A clean build of the three revisions"). The second table compares the energy floor revision with release
+but left three floor nets over the Metal4 antenna rule. The stage now routes
+such nets again on widened guides below Metal5 and stops on any fault left
+(commit ba560f8). Trial floor-7 ran `make signoff-floor` at ba560f8 on
+signoff-16's build: one repair round cleared the three nets, all 16 own checks
+passed, and the sign-off command passed 30 checks and failed only the
+comparison with the record, which holds floor-6's figures from another
+base (setup +0.059 ns, hold +0.035 ns at fast, 47.71 mW, no cell changed).
+On signoff-15's database the
+stage at ba560f8 writes floor-6's database bit for bit, since the first
+route meets the rule there. The release run at one commit, the release runs
+and the hand-off have not run, so release 1.2 stays the released block
+(record "Release 1.3, the energy floor in metal", section "A clean build of
+the three revisions"). The second table compares the energy floor revision with release
 1.2's 120 MHz revision.
 
 | Target | Specification | Base, 115.2 MHz | 120 MHz revision | Runs |
@@ -144,15 +153,14 @@ Closed:
 * Release 1.0.1, the hand-off package and readings (record "Release 1.0.1").
 * Release 1.1, the clock tree for power (records "Clock tree for power" and "Release 1.1").
 * Release 1.2: spare clusters, decap by region, hold repair at its cause, release runs and hand-off package (record "Release 1.2").
-* Release 1.3 so far: the energy floor as a patch with its model, case and bench run, the spare map and the checks that read it, the metal-only layout stage, and the energy floor revision's sign-off on signoff-15's build (record "Release 1.3, the energy floor in metal").
+* Release 1.3 so far: the energy floor as a patch with its model, case and bench run, the spare map and the checks that read it, the metal-only layout stage, the energy floor revision's sign-off on signoff-15's build, and the antenna repair of the floor's long nets on a rebuilt base (record "Release 1.3, the energy floor in metal", and design review row E6).
 
 Open, with the reasons in full in the record "Project history", section "Open items":
 
 * The kit's density rules are not run, since the block has no fill of its own and the chip fills it. The extra DRC rules run apart from sign-off (`make drc-extra`), since they take about two hours a revision.
 * The streets' first-order droop is 11.8% to 12.3% of the supply against the 10% budget, since their free rows cannot hold enough decap. No dynamic drop analysis has run.
-* Release 1.3's clean `make signoff` of all three revisions at one commit, its release runs and the hand-off with the energy floor revision.
+* Release 1.3's clean sign-off at one commit, its release runs and the hand-off with the energy floor revision. A run of all three revisions takes 330 to 390 minutes, more than a session allows, so it runs as `make signoff-base-120` and then `make signoff-floor` on one clone, each in a session of its own.
 * The flow does not rebuild a layout cell for cell, so a clean run's base layers are not release 1.2's. An energy floor for a chip that taped out release 1.2 must be made on signoff-15's own database, as trial floor-6 was.
-* On signoff-16's rebuilt base the energy floor's nets `floor[0]`, `floor[2]` and `floor[4]` break the Metal4 antenna rule (ratios up to 586 against 200) after two rounds of jumpers. Spare buffers on those nets near the west strip have not been tried.
 * The spare clusters meet the reach rule exactly at the ends of the streets and at the south band's corners. In the energy floor revision, which uses 61 spares, the rule is not met in the south band and the west strip.
 * The reference model's noise reports match the plan's figures only to within 20%, on no one seed exactly.
 * 584 of the 892 hold delay cells could still go at zero margin, most of them on the chains into the SRAM data inputs, which the hold ECO keeps.
@@ -170,6 +178,7 @@ NumPy.
 | --- | --- |
 | `make ci` | the test command (CI runs it through `.ci/run`): model tests, case regeneration, bench, coverage and mutants, the bench at 8.3333 ns, flow through global placement with the floorplan check, early sign-off |
 | `make signoff` | the full sign-off of the three revisions from a clean build to GDS with every ECO, `signoff run` on `signoff/acq.toml`, `signoff/acq_eco.toml` and `signoff/acq_floor.toml`, each started as soon as its layout exists, and the project's own checks on every layout (`RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff-base-120`, then `make signoff-floor` | the same run in two calls on one build: the base and the 120 MHz revision first, then the energy floor revision, which checks first that make has nothing left to redo in the 120 MHz revision |
 | `make layout` | synthesis to GDS in `build/flow`, then the hold and pin ECO into the variant `base_eco` and the 120 MHz timing ECO into `base_120` |
 | `make floor-rtl`, `make floor-synth` | the energy floor patch applied to a copy of the RTL in `build/floor/rtl`, and its synthesis, which `signoff/acq_floor.toml` takes for equivalence |
 | `make eco-floor` | the energy floor in metal on the 120 MHz revision's final database, into the variant `base_floor` |
