@@ -501,18 +501,19 @@ widened by one gcell (7.2 um), copied to Metal2 and Metal3, and with its
 Metal5 guides moved to Metal3 and Metal4, so that the router can go round
 the blocked track below Metal5. A second round widens them by two gcells,
 and a fault left after it stops the stage. Before, the stage only printed
-the faults and went on to write the GDS, as it did in signoff-16. The stop
-was seen on floor-7's patched database with three antenna diodes of the base
-cut off their nets and the rounds set to none (``ANTENNA_ROUNDS=0``), which
-ran the stage's own section of ``flow/eco_floor.tcl``::
-
-   eco_floor: antenna violations remain after 0 rounds on g_street\[0\].u_street/g_bank\[0\].port_b_data\[0\], eco_load_1_net10806
- A trial of
+the faults and went on to write the GDS, as it did in signoff-16. A trial of
 that round on signoff-16's patched database, with 7 threads, took 24
 minutes, ended with no router violation, and cleared all three nets::
 
    [INFO ANT-0002] Found 0 net violations.
    [INFO ANT-0001] Found 0 pin violations.
+
+The stop was seen on floor-7's patched database with three antenna diodes of
+the base cut off their nets and the rounds set to none
+(``ANTENNA_ROUNDS=0``), which ran the stage's own section of
+``flow/eco_floor.tcl``. Two of the three nets then broke the rule::
+
+   eco_floor: antenna violations remain after 0 rounds on g_street\[0\].u_street/g_bank\[0\].port_b_data\[0\], eco_load_1_net10806
 
 .. table:: Wires of the three nets before and after the repair round
 
@@ -555,22 +556,21 @@ call on a rebuilt base, not a sign-off.
 
 .. table:: Energy floor revision on two builds
 
-   ==========================  ===================  ===================
-   Figure                      floor-6, signoff-15  floor-7, signoff-16
-   ==========================  ===================  ===================
-   Setup, func, slow           +0.068 ns            +0.059 ns
-   Hold, slow / typical / fast +0.128 / +0.072 /    +0.112 / +0.060 /
-                               +0.044 ns            +0.035 ns
-   Setup, shift, slow          +1.683 ns            +1.593 ns
-   Power, slow, workload       47.72 mW             47.71 mW
-   Static drop, VDD            1.37 mV              1.28 mV
-   Cells changed               0                    0
-   Antenna faults, stage       0 after the route    3, 0 after one round
-   Router violations           0                    0
-   Port registers, slow        1.30 ns              1.286 ns
-   Bank lead, slow             0.870 to 1.016 ns    0.870 to 0.987 ns
-   Droop, south / west         9.97% / 9.89%        9.96% / 9.90%
-   ==========================  ===================  ===================
+   ==============================  ========================  ========================
+   Figure                          floor-6, signoff-15       floor-7, signoff-16
+   ==============================  ========================  ========================
+   Setup, func, slow               +0.068 ns                 +0.059 ns
+   Hold, slow, typical, fast       +0.128, +0.072, +0.044    +0.112, +0.060, +0.035
+   Setup, shift, slow              +1.683 ns                 +1.593 ns
+   Power, slow, workload           47.72 mW                  47.71 mW
+   Static drop, VDD                1.37 mV                   1.28 mV
+   Cells changed                   0                         0
+   Antenna faults in the stage     0 after the route         3, then 0 after a round
+   Router violations               0                         0
+   Port registers, slow            1.30 ns                   1.286 ns
+   Bank lead, slow                 0.870 to 1.016 ns         0.870 to 0.987 ns
+   Droop, south and west           9.97% and 9.89%           9.96% and 9.90%
+   ==============================  ========================  ========================
 
 The routed lengths of the 61 spares' output nets came within 12 um of
 floor-6's, the most on ``floor[2]``, 808.0 um against 819.3 um, and 8,828 um
