@@ -297,10 +297,10 @@ signoff:
 	bash scripts/signoff.sh
 
 signoff-base-120:
-	REVISIONS="base 120" bash scripts/signoff.sh
+	SIGNOFF_REVISIONS="base 120" bash scripts/signoff.sh
 
 signoff-floor:
-	REVISIONS=floor bash scripts/signoff.sh
+	SIGNOFF_REVISIONS=floor bash scripts/signoff.sh
 
 # Gate netlist checks
 NETLIST ?= $(FINAL)/6_final.v

@@ -12,12 +12,12 @@ jobs=${JOBS:-6}
 
 # Choose the revisions
 # The two release 1.2 revisions and the energy floor revision can run as two calls on
-# one build, REVISIONS="base 120" and then REVISIONS=floor, when one run of all three
-# would not fit in the time at hand.
-revisions=${REVISIONS:-base 120 floor}
+# one build, SIGNOFF_REVISIONS="base 120" and then SIGNOFF_REVISIONS=floor, when one
+# run of all three would not fit in the time at hand.
+revisions=${SIGNOFF_REVISIONS:-base 120 floor}
 case "$revisions" in
   "base 120 floor"|"base 120"|floor) ;;
-  *) echo "signoff: REVISIONS must be 'base 120 floor', 'base 120' or 'floor', not '$revisions'"; exit 2 ;;
+  *) echo "signoff: SIGNOFF_REVISIONS must be 'base 120 floor', 'base 120' or 'floor', not '$revisions'"; exit 2 ;;
 esac
 wanted() {
   [[ " $revisions " == *" $1 "* ]]
