@@ -548,11 +548,21 @@ clock reports. The sign-off command passed 30 checks and failed one::
    SIGNOFF FAIL acq_floor (not signed off): 30 passed; failed: record; not applicable: lock, levels, faults
 
 The run had no ``--record``, so the command compared its figures with
-floor-6's rows in ``runs/signoff.csv``, which come from another base. The
-hold repair of signoff-16's base gives two fewer excepted endpoints. The
+floor-6's rows in ``runs/signoff.csv``, which come from another base, and
+signoff-16's layout has two fewer excepted endpoints. The
 record stays floor-6's, since a release on a new build writes its own with
 ``RECORD=1`` first. Floor-7 is therefore a trial of the stage and the second
 call on a rebuilt base, not a sign-off.
+
+``make handoff RUN=floor-7`` with the energy floor revision alone then
+packaged it from the same clone at commit 82dfe92 in 16 minutes, and the
+manifest says that the clone's record file held uncommitted rows of
+signoff-16. Its views
+matched the flat timing at all three corners, the written constraints gave
+the sign-off's port figures within 0.02 ns in all six mode and corner pairs,
+the spare list marked the 61 used spares by cluster, and the manifest named
+38 files. That package is a rehearsal of the release's hand-off, not a
+release.
 
 .. table:: Energy floor revision on two builds
 
