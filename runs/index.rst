@@ -54,6 +54,9 @@ detailed placement.
    floor-6     8      44fef4d   signoff run   +0.07   0.00    +0.04  --        0         921,802
    base-s16    8      1b31a44   signoff-16    +0.15   0.00    +0.04  0         0         921,750
    floor-7     8      ba560f8   signoff run   +0.06   0.00    +0.04  --        0         921,762
+   base-s17    8      56cb7dd   signoff-17    +0.16   0.00    +0.03  0         0         921,701
+   120-s17     8      56cb7dd   signoff-17    +0.06   0.00    +0.03  0         0         921,710
+   floor-s17   8      56cb7dd   signoff-17    +0.06   0.00    +0.03  --        0         921,710
    ==========  =====  ========  ============  ======  ======  =====  ========  ========  =============
 
 The global route overflows of grt-1 to grt-4 are after two congestion
@@ -116,7 +119,11 @@ does not repeat cell for cell, and its sign-off ran by hand (record "Release
 1.3, the energy floor in metal", section "A clean build of the three
 revisions"). Floor-7 is ``make signoff-floor`` on signoff-16's build, with the
 antenna repair round; its sign-off failed only the comparison with floor-6's
-record.
+record. The rows ending in s17 are the three revisions of signoff-17, the
+release run of release 1.3 made as ``make signoff-base-120`` and then ``make
+signoff-floor`` on one clean clone at commit 56cb7dd, with SIGNOFF PASS on
+all three (record "Release 1.3, the energy floor in metal", section "The
+release run, signoff-17").
 
 The records below explain the runs that decided something.
 

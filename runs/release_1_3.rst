@@ -590,14 +590,166 @@ same MD5 sum, ``6abaffbf26c8b5191b0c...``, and the same DEF), so the
 detailed route repeats on the same input with the same 8 threads, and
 floor-6 stands as the stage now makes it.
 
+The release run, signoff-17
+---------------------------
+
+Run signoff-17 is the release run of the three revisions, made as the two
+calls on one clean clone at commit 56cb7dd with ``JOBS=6 NUM_CORES=8
+RECORD=1`` and an empty home folder. It started first in the session with
+nothing beside it. The clone's only change during the run is the figures
+that ``RECORD=1`` writes to ``runs/signoff.csv``.
+
+The first call
+~~~~~~~~~~~~~~
+
+``make signoff-base-120`` took 210 minutes, against the 260 to 300 minutes
+estimated from signoff-15's stage times::
+
+   signoff: flow base done at 94 min
+   signoff: flow base_eco done at 149 min
+   signoff: flow 120 done at 169 min
+   signoff: signoff run signoff/acq.toml ends at 187 min
+   signoff: signoff run signoff/acq_eco.toml ends at 209 min
+   signoff: all done at 210 min
+
+.. table:: Stage times of signoff-17's first call
+
+   ============================================  =======  =====================================
+   Stage                                         Minutes  Note
+   ============================================  =======  =====================================
+   synthesis to detailed placement               12
+   clock tree and global route                   10
+   detailed route, three calls                   72       18 diodes from global route
+   final report of the base                      1        the flow's own drop analysis left out
+   hold ECO                                      54       with its timing budget step
+   final report of the hold ECO                  1
+   120 MHz ECO                                   19
+   final report of the 120 MHz ECO               1
+   base sign-off run and its checks              39       beside the 120 MHz ECO
+   120 MHz sign-off run and its checks           41
+   ============================================  =======  =====================================
+
+The base is a third layout of the same netlist. Floorplan, global and
+detailed placement give the same database checksums as signoff-15 and
+signoff-16, and the clock tree step gives ``adbcd0b649fca4558b1d``, the
+checksum of the step run again by hand from signoff-16's placement, against
+``6816e5b7...`` in signoff-15 and ``04521601...`` in signoff-16. Its
+masks are therefore neither release 1.2's nor signoff-16's, and the energy
+floor revision of this build is made on this build's own 120 MHz database.
+
+Both sign-off commands passed::
+
+   SIGNOFF PASS acq: 29 passed; not applicable: lock, frozen, levels, faults, record
+   SIGNOFF PASS acq_eco: 30 passed; not applicable: lock, levels, faults, record
+
+``record`` is not applicable because the run wrote its figures, 15 for the
+base and 16 for the 120 MHz revision. All 27 own checks of the call passed:
+the three flow stages, and for each revision the feed points, scan shift
+(7,211 flops in 2,110 cycles), the four-state reset, the floorplan, the
+spares (71 clusters, 1,355 cells, the reach rule met exactly as in release
+1.2), TopMetal2, the sign-off verdict, the droop table and the three clock
+reports, with the frame against release 1.0 on the base and the ECO count on
+the 120 MHz revision. The 120 MHz ECO resized four cells and moved one,
+0.01% of the base by ``scripts/eco_count.py`` and 0.009% by the command,
+against 4%.
+
+.. table:: Release 1.2 revisions, signoff-15 and signoff-17
+
+   ==============================  ======================  ======================  ======================  ======================
+   Figure                          base, signoff-15        base, signoff-17        120 MHz, signoff-15     120 MHz, signoff-17
+   ==============================  ======================  ======================  ======================  ======================
+   Setup, func, slow               +0.202 ns               +0.161 ns               +0.071 ns               +0.058 ns
+   Hold, slow, typical, fast       +0.128, +0.072, +0.044  +0.111, +0.059, +0.034  +0.128, +0.072, +0.044  +0.111, +0.059, +0.034
+   Setup, shift, slow              +1.690 ns               +1.597 ns               +1.690 ns               +1.597 ns
+   Power, slow, workload           45.78 mW                45.75 mW                47.67 mW                47.65 mW
+   Static drop, VDD                1.31 mV                 1.23 mV                 1.37 mV                 1.28 mV
+   Clock slew, typical             140 ps                  135 ps                  140 ps                  135 ps
+   Port skew                       0.421 ns                0.428 ns                0.421 ns                0.428 ns
+   Port registers, slow            1.30 ns                 1.286 ns                1.30 ns                 1.285 ns
+   Bank lead, slow                 0.871 to 1.016 ns       0.871 to 0.987 ns       0.870 to 1.015 ns       0.871 to 0.987 ns
+   Droop, south and west           9.96%, 9.83%            9.95%, 9.85%            --                      9.95%, 9.84%
+   Droop, streets                  11.76% to 12.26%        11.77% to 12.26%        --                      11.76% to 12.26%
+   Cells changed by the ECO        --                      --                      2 resized               4 resized, 1 moved
+   ==============================  ======================  ======================  ======================  ======================
+
+The second call
+~~~~~~~~~~~~~~~
+
+``make signoff-floor`` ran on the same clone at the same commit as soon as
+the first call had ended, 221 minutes into the session, again with nothing
+beside it. It took 71 minutes. Make found nothing left to redo in the 120
+MHz revision::
+
+   signoff: PASS flow_120_current
+   signoff: the 120 MHz revision of this build is current: 0a6d8efadd687f0ea612
+
+The stage took the five write data inputs by pin as ``net9720``,
+``net9769``, ``net10480``, ``net9785`` and ``net9752``, the same nets as on
+signoff-16's base, and connected the same 61 spares and 131 nets. Its first
+route left one net over the Metal4 antenna rule, and one repair round
+cleared it::
+
+   eco_floor: antenna violations on floor[2], routed again on guides widened by 1 gcells
+   eco_floor: no antenna violation after 1 repair rounds
+   eco_floor: no cell added, removed, moved or resized
+
+The stage took 30 minutes, its report and GDS 2 and the sign-off command
+37. All 17 own checks passed: the current 120 MHz revision, the patched
+synthesis, the stage, the feed points, scan shift (7,219 flops in 2,112
+cycles), the four-state reset, the floorplan, the spares, TopMetal2, the
+frame against release 1.0, the ECO count (0 cells added, resized, moved or
+removed against this build's 120 MHz revision), the spare net lengths, the
+sign-off verdict, the droop table and the three clock reports. The command
+passed::
+
+   SIGNOFF PASS acq_floor: 30 passed; not applicable: lock, levels, faults, record
+
+In all three runs ``lock`` is not applicable because the clone's folder has
+no copy of the locked limits beside it to compare. The limits that the
+configurations name are the committed ones, and the release runs are to
+be made where the comparison applies.
+
+.. table:: Energy floor revision, floor-6 and signoff-17
+
+   ==============================  ========================  ========================
+   Figure                          floor-6, signoff-15       signoff-17
+   ==============================  ========================  ========================
+   Setup, func, slow               +0.068 ns                 +0.058 ns
+   Hold, slow, typical, fast       +0.128, +0.072, +0.044    +0.110, +0.059, +0.034
+   Setup, shift, slow              +1.683 ns                 +1.565 ns
+   Power, slow, workload           47.72 mW                  47.70 mW
+   Static drop, VDD                1.37 mV                   1.28 mV
+   Clock slew, typical             140 ps                    136 ps
+   Port skew                       0.421 ns                  0.428 ns
+   Cells changed                   0                         0
+   Antenna faults in the stage     0 after the route         1, then 0 after a round
+   Router violations               0                         0
+   Port registers, slow            1.30 ns                   1.303 ns
+   Bank lead, slow                 0.870 to 1.016 ns         0.871 to 0.987 ns
+   Droop, south and west           9.97% and 9.89%           9.96% and 9.91%
+   Droop, streets                  11.76% to 12.25%          11.76% to 12.26%
+   ==============================  ========================  ========================
+
+The spare reach after the change is as on floor-6. In the south band 124
+logic cells have fewer than 8 spare flops within 500 um and 179 fewer than
+30 spare gates, and in the west strip 68 and 294, so 192 and 473 in all,
+with the fewest at 5 flops and 18 gates. Every logic cell still has a
+cluster with unused spares within 250 um, and the streets still meet the
+rule.
+
+The two calls gave SIGNOFF PASS on all three configurations and passed all
+44 own checks in 281 minutes of run time. The figures went to
+``runs/signoff.csv`` with ``RECORD=1``. The release runs of the command and
+the hand-off package of this build come next.
+
 What failed or went unchecked
 -----------------------------
 
-* The clean sign-off of the three revisions at one commit, as the two calls
-  above, has not run, nor have ``signoff run --release`` on the three configurations or
-  ``make handoff`` with the energy floor revision. Release 1.3 is therefore
-  not released, and the energy floor revision's sign-off figures come from
-  trial floor-6 on signoff-15's build.
+* ``signoff run --release`` on the three configurations and ``make
+  handoff`` with the energy floor revision have not run on signoff-17's
+  build, so release 1.3 is not yet released.
+* Signoff-17's three sign-off runs did not compare the locked limits, since
+  the clone's folder has none beside it.
 * Signoff-16 is not a release run. It moved from commit 1b31a44 to 4a50987
   during its hold ECO, its sign-off commands and the droop and clock reports
   after them ran by hand, and a CI run and ``make drc-extra`` shared the
@@ -612,9 +764,6 @@ What failed or went unchecked
 * Floor-7's sign-off failed its comparison with the record, which holds
   floor-6's figures, and the 120 MHz revision of signoff-16 has no recorded
   verdict, so of signoff-16's build only the base is signed off.
-* The split calls ``make signoff-base-120`` and ``make signoff-floor`` were
-  tried with stub commands, and the second also for real in floor-7, but the
-  first has not run with the tools.
 * Floor-6's stage ran with ``make eco-floor``'s settings but was started by
   hand with the scratch folders of the trials, and its final report and GDS
   likewise.

@@ -69,10 +69,19 @@ comparison with the record, which holds floor-6's figures from another
 base (setup +0.059 ns, hold +0.035 ns at fast, 47.71 mW, no cell changed).
 On signoff-15's database the
 stage at ba560f8 writes floor-6's database bit for bit, since the first
-route meets the rule there. The release run at one commit, the release runs
-and the hand-off have not run, so release 1.2 stays the released block
-(record "Release 1.3, the energy floor in metal", section "A clean build of
-the three revisions"). The second table compares the energy floor revision with release
+route meets the rule there.
+
+Run signoff-17 is the release run of release 1.3: `make signoff-base-120`
+and then `make signoff-floor` on one clean clone at commit 56cb7dd with an
+empty home folder, 210 and 71 minutes. It gave SIGNOFF PASS on
+`signoff/acq.toml` (29 passed), `signoff/acq_eco.toml` (30 passed) and
+`signoff/acq_floor.toml` (30 passed), and all 44 own checks passed. Its
+energy floor revision has setup +0.058 ns at the slow corner, hold +0.034 ns
+at fast, 47.70 mW and no cell added, resized or moved, on a base that is a
+third layout of the same netlist (record "Release 1.3, the energy floor in
+metal", section "The release run, signoff-17"). The release runs of the
+command and the hand-off package on that build have not run, so release 1.2
+stays the released block. The second table compares the energy floor revision with release
 1.2's 120 MHz revision.
 
 | Target | Specification | Base, 115.2 MHz | 120 MHz revision | Runs |
@@ -105,7 +114,7 @@ the three revisions"). The second table compares the energy floor revision with 
 
 | Figure, energy floor revision | Target | Release 1.2, 120 MHz (signoff-15) | Energy floor revision (floor-6) |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS with the locked limits | SIGNOFF PASS `acq_eco` | SIGNOFF PASS `acq_floor`, 31 passed, the run with `--record` that wrote its rows in `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS with the locked limits | SIGNOFF PASS `acq_eco` | SIGNOFF PASS `acq_floor`, 31 passed (signoff-17: 30 passed, lock not applicable, whose rows `runs/signoff.csv` now holds) |
 | Setup, func, slow / typical / fast | met at 8.3333 ns | +0.071 / +1.797 / +2.102 ns | +0.068 / +1.782 / +2.093 ns |
 | Hold, func, slow / typical / fast | met | +0.128 / +0.072 / +0.044 ns | +0.128 / +0.072 / +0.044 ns |
 | Setup and hold, shift | met at 40 ns | +1.690 ns, +0.044 ns at fast | +1.683 ns, +0.044 ns at fast |
@@ -153,13 +162,14 @@ Closed:
 * Release 1.0.1, the hand-off package and readings (record "Release 1.0.1").
 * Release 1.1, the clock tree for power (records "Clock tree for power" and "Release 1.1").
 * Release 1.2: spare clusters, decap by region, hold repair at its cause, release runs and hand-off package (record "Release 1.2").
+* Release 1.3's release run, signoff-17, with SIGNOFF PASS on the three configurations and all own checks passed (record "Release 1.3, the energy floor in metal", section "The release run, signoff-17").
 * Release 1.3 so far: the energy floor as a patch with its model, case and bench run, the spare map and the checks that read it, the metal-only layout stage, the energy floor revision's sign-off on signoff-15's build, and the antenna repair of the floor's long nets on a rebuilt base (record "Release 1.3, the energy floor in metal", and design review row E6).
 
 Open, with the reasons in full in the record "Project history", section "Open items":
 
 * The kit's density rules are not run, since the block has no fill of its own and the chip fills it. The extra DRC rules run apart from sign-off (`make drc-extra`), since they take about two hours a revision.
 * The streets' first-order droop is 11.8% to 12.3% of the supply against the 10% budget, since their free rows cannot hold enough decap. No dynamic drop analysis has run.
-* Release 1.3's clean sign-off at one commit, its release runs and the hand-off with the energy floor revision. A run of all three revisions takes 330 to 390 minutes, more than a session allows, so it runs as `make signoff-base-120` and then `make signoff-floor` on one clone, each in a session of its own.
+* Release 1.3's release runs (`signoff run --release` on the three configurations) and the hand-off with the energy floor revision, on signoff-17's build. Its sign-off runs did not compare the locked limits, since the clone's folder has none beside it.
 * The flow does not rebuild a layout cell for cell, so a clean run's base layers are not release 1.2's. An energy floor for a chip that taped out release 1.2 must be made on signoff-15's own database, as trial floor-6 was.
 * The spare clusters meet the reach rule exactly at the ends of the streets and at the south band's corners. In the energy floor revision, which uses 61 spares, the rule is not met in the south band and the west strip.
 * The reference model's noise reports match the plan's figures only to within 20%, on no one seed exactly.
