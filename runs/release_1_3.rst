@@ -705,9 +705,10 @@ passed::
    SIGNOFF PASS acq_floor: 30 passed; not applicable: lock, levels, faults, record
 
 In all three runs ``lock`` is not applicable because the clone's folder has
-no copy of the locked limits beside it to compare. The limits that the
-configurations name are the committed ones, and the release runs are to
-be made where the comparison applies.
+no copy of the locked limits beside it to compare, as in the release runs
+of releases 1.1 and 1.2. ``signoff run --only lock`` on each configuration
+in the project's working checkout, whose ``signoff/`` folder equals the
+clone's, passed 3, 2 and 2 items.
 
 .. table:: Energy floor revision, floor-6 and signoff-17
 
@@ -749,7 +750,7 @@ What failed or went unchecked
   handoff`` with the energy floor revision have not run on signoff-17's
   build, so release 1.3 is not yet released.
 * Signoff-17's three sign-off runs did not compare the locked limits, since
-  the clone's folder has none beside it.
+  the clone's folder has none beside it. The lock check ran alone instead.
 * Signoff-16 is not a release run. It moved from commit 1b31a44 to 4a50987
   during its hold ECO, its sign-off commands and the droop and clock reports
   after them ran by hand, and a CI run and ``make drc-extra`` shared the

@@ -169,7 +169,7 @@ Open, with the reasons in full in the record "Project history", section "Open it
 
 * The kit's density rules are not run, since the block has no fill of its own and the chip fills it. The extra DRC rules run apart from sign-off (`make drc-extra`), since they take about two hours a revision.
 * The streets' first-order droop is 11.8% to 12.3% of the supply against the 10% budget, since their free rows cannot hold enough decap. No dynamic drop analysis has run.
-* Release 1.3's release runs (`signoff run --release` on the three configurations) and the hand-off with the energy floor revision, on signoff-17's build. Its sign-off runs did not compare the locked limits, since the clone's folder has none beside it.
+* Release 1.3's release runs (`signoff run --release` on the three configurations) and the hand-off with the energy floor revision, on signoff-17's build. Its sign-off runs did not compare the locked limits, since the clone's folder has none beside it, and the lock check passed when run alone.
 * The flow does not rebuild a layout cell for cell, so a clean run's base layers are not release 1.2's. An energy floor for a chip that taped out release 1.2 must be made on signoff-15's own database, as trial floor-6 was.
 * The spare clusters meet the reach rule exactly at the ends of the streets and at the south band's corners. In the energy floor revision, which uses 61 spares, the rule is not met in the south band and the west strip.
 * The reference model's noise reports match the plan's figures only to within 20%, on no one seed exactly.
