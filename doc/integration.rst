@@ -16,17 +16,23 @@ The block comes in three revisions with the same ports.
 
 .. table:: Revisions
 
-   =====================  ===========  =====================  ==========================================  =============
-   Revision               Layout from  ``clk``                Made by                                     Register 0x84
-   =====================  ===========  =====================  ==========================================  =============
-   base                   release 1.2  8.6806 ns (115.2 MHz)  the flow, with the hold and pin ECO         reserved
-   120 MHz revision       release 1.2  8.3333 ns (120 MHz)    a timing ECO on the routed base database    reserved
-   energy floor revision  release 1.3  8.3333 ns (120 MHz)    a change in metal alone on the spare cells  energy floor
-                                                              of the 120 MHz revision
-   =====================  ===========  =====================  ==========================================  =============
+   =====================  ============  =====================  ==========================================  =============
+   Revision               Function of   ``clk``                Made by                                     Register 0x84
+   =====================  ============  =====================  ==========================================  =============
+   base                   release 1.2   8.6806 ns (115.2 MHz)  the flow, with the hold and pin ECO         reserved
+   120 MHz revision       release 1.2   8.3333 ns (120 MHz)    a timing ECO on the routed base database    reserved
+   energy floor revision  release 1.3   8.3333 ns (120 MHz)    a change in metal alone on the spare cells  energy floor
+                                                               of the 120 MHz revision
+   =====================  ============  =====================  ==========================================  =============
 
-The energy floor revision differs from the 120 MHz revision of release 1.2 in
-the metal and via masks only. No cell is added, removed, moved or resized, so
+Release 1.3 hands off all three revisions from one build, so they share
+their base layers. Its base and 120 MHz revision have release 1.2's netlist,
+constraints and function, but they are a new layout of that netlist, with
+other cells and wires than release 1.2's. The figures in these notes are
+release 1.3's unless a table names another release.
+
+The energy floor revision differs from the 120 MHz revision of the same
+build in the metal and via masks only. No cell is added, removed, moved or resized, so
 the base layers, the outline and the pins are the same, and a chip built with
 the 120 MHz revision takes the energy floor revision with new metal and via
 masks alone. Its one functional change is register 0x84, the energy floor,
@@ -159,58 +165,69 @@ only, so the clock arrivals below hold for both revisions.
 
 Release 1.1 changed the clock tree inside the block, and release 1.2 the
 scan order and the hold cells, and with them the slack that the block leaves
-inside each share and its clock-to-output times. The tables give the base
-revision's figures in func mode from the sign-off's timing of the final
-layout, which the hand-off SDCs reproduce. Time the chip with the views of
-the release that you use.
+inside each share and its clock-to-output times. Release 1.3 is a new layout
+of release 1.2's netlist. The tables give the base revision's figures in
+func mode from the sign-off's timing of the final layout, which the hand-off
+SDCs reproduce. Time the chip with the views of the release that you use.
 
 .. table:: Worst port slack inside the shares, func mode, base revision (ns)
 
-   =============  ======  ============  ============  ============  ============
-   Ports          Check   Slow, 1.1     Slow, 1.2     Fast, 1.1     Fast, 1.2
-   =============  ======  ============  ============  ============  ============
-   ``smp_*``      setup   1.383         1.385         2.224         2.223
-   ``smp_*``      hold    0.554         0.543         0.189         0.183
-   ``rpt_*``      setup   1.585         2.147         3.440         3.587
-   ``rpt_*``      hold    1.255         0.729         0.305         0.221
-   ``scan_*``     setup   0.664         0.311         3.244         3.111
-   ``scan_*``     hold    0.572         0.685         0.186         0.206
-   =============  ======  ============  ============  ============  ============
+   =============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+   Ports          Check   Slow, 1.1   Slow, 1.2   Slow, 1.3   Fast, 1.1   Fast, 1.2   Fast, 1.3
+   =============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+   ``smp_*``      setup   1.383       1.385       1.383       2.224       2.223       2.211
+   ``smp_*``      hold    0.554       0.543       0.538       0.189       0.183       0.170
+   ``rpt_*``      setup   1.585       2.147       2.010       3.440       3.587       3.595
+   ``rpt_*``      hold    1.255       0.729       0.721       0.305       0.221       0.212
+   ``scan_*``     setup   0.664       0.311       0.259       3.244       3.111       3.094
+   ``scan_*``     hold    0.572       0.685       0.657       0.186       0.206       0.214
+   =============  ======  ==========  ==========  ==========  ==========  ==========  ==========
+
+At 8.3333 ns the energy floor revision leaves 1.244, 1.772 and 0.265 ns of
+setup slack at the slow corner on the ``smp_*``, ``rpt_*`` and ``scan_*``
+ports, against 1.262, 1.819 and 0.266 ns in the 120 MHz revision of the same
+build, and its hold slack differs from the base's by at most 0.017 ns.
 
 .. table:: Clock-to-output at the pins, base revision, latest and earliest (ns)
 
-   ================  ==============  ==============  ==============  ==============
-   Output            Slow, 1.1       Slow, 1.2       Fast, 1.1       Fast, 1.2
-   ================  ==============  ==============  ==============  ==============
-   ``smp_ready``     1.073, 1.037    1.071, 1.038    0.442, 0.428    0.443, 0.430
-   ``rpt_valid``     1.165, 1.119    1.190, 1.144    0.488, 0.470    0.505, 0.487
-   ``rpt_data[0]``   1.567, 1.544    1.716, 1.679    0.670, 0.663    0.731, 0.719
-   ``rpt_data[63]``  1.726, 1.686    1.825, 1.776    0.713, 0.699    0.763, 0.745
-   ================  ==============  ==============  ==============  ==============
+   ================  ============  ============  ============  ============  ============  ============
+   Output            Slow, 1.1     Slow, 1.2     Slow, 1.3     Fast, 1.1     Fast, 1.2     Fast, 1.3
+   ================  ============  ============  ============  ============  ============  ============
+   ``smp_ready``     1.073, 1.037  1.071, 1.038  1.073, 1.039  0.442, 0.428  0.443, 0.430  0.455, 0.442
+   ``rpt_valid``     1.165, 1.119  1.190, 1.144  1.122, 1.083  0.488, 0.470  0.505, 0.487  0.485, 0.470
+   ``rpt_data[0]``   1.567, 1.544  1.716, 1.679  1.696, 1.661  0.670, 0.663  0.731, 0.719  0.730, 0.718
+   ``rpt_data[63]``  1.726, 1.686  1.825, 1.776  1.814, 1.765  0.713, 0.699  0.763, 0.745  0.764, 0.746
+   ================  ============  ============  ============  ============  ============  ============
 
-.. table:: Clock arrival on the final layout of release 1.2 (signoff-15), slow corner, extracted
+The energy floor revision's clock-to-output times lie within 3 ps of the
+base's of release 1.3.
+
+.. table:: Clock arrival on the final base of release 1.3, slow corner, extracted
 
    ========================  ===================================================
    Pins                      Clock arrival
    ========================  ===================================================
-   sample and report ports   by 1.30 ns, within the specification's 1.9 ns limit
-   all ``clk`` registers     mean 2.52 ns, 0.61 ns to 3.41 ns
-   SRAM clock pins           1.20 ns to 1.53 ns, 0.87 ns to 1.02 ns ahead of
+   sample and report ports   by 1.29 ns, within the specification's 1.9 ns limit
+   all ``clk`` registers     mean 2.52 ns, 0.60 ns to 3.40 ns
+   SRAM clock pins           1.22 ns to 1.52 ns, 0.87 ns to 0.99 ns ahead of
                              their street's registers on average
    ``tb_clk`` registers      0.73 ns to 0.75 ns
    ========================  ===================================================
 
-Against release 1.1, the latest ``clk`` registers are clocked 0.22 ns later,
+Against release 1.1, the latest ``clk`` registers are clocked 0.21 ns later,
 the mean is 0.02 ns later, and the SRAM clock pins lead their street's
-registers by up to 0.17 ns more. The 120 MHz revision's clock reports agree
-with these figures within 2 ps.
+registers by up to 0.14 ns more. Release 1.2 gave the same figures within
+0.03 ns. The 120 MHz revision's clock reports agree with the base's within
+2 ps. In the energy floor revision every ``clk`` arrival is about 0.02 ns
+later, with the port registers clocked by 1.30 ns, and the SRAM leads are
+the same.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of each revision, the base to
-``build/handoff/base_eco`` and the 120 MHz revision to
-``build/handoff/base_120``.
+``build/handoff/base_eco``, the 120 MHz revision to ``build/handoff/base_120``
+and the energy floor revision to ``build/handoff/base_floor``.
 
 .. table:: Hand-off views of each revision
 
@@ -236,7 +253,7 @@ with the flat timing of the layout at that corner, and ``make views`` stops if
 they differ by more than 0.02 ns.
 
 Use the netlist and SPEF together for flat timing. The netlist carries the
-249 antenna diodes of release 1.2, because the SPEF names them on their nets. A netlist
+234 antenna diodes of release 1.3 (249 in release 1.2), because the SPEF names them on their nets. A netlist
 without them makes a timing tool drop the extracted wires of those nets, which
 moved one scan output by 0.32 ns in a trial.
 
@@ -291,7 +308,11 @@ if any file is missing.
    ``checks/droop_*.log``                        the first-order droop of each region
    ``checks/eco_count.log``                      the ECO's cell count and frozen layout (120 MHz
                                                  revision)
-   ``spares.tsv``                                each spare cluster's middle and cells
+   ``checks/eco_count_floor.log``                the same against the 120 MHz revision (energy
+                                                 floor revision)
+   ``spares.tsv``                                each spare cluster's middle and cells, and in
+                                                 the energy floor revision the spares used and
+                                                 those left
    ``checks/spares_list.log``                    the log of the run that wrote ``spares.tsv``
    ``MANIFEST.tsv``                              each file's size and SHA-256, the commit and
                                                  the sign-off run
@@ -366,19 +387,23 @@ where its free rows allow. Each SRAM's charge counts in the street that it
 faces. The streets cannot hold enough decap for 10%, so they read about 12%. The
 figures use the workload's power at 1.08 V and 115.2 MHz.
 
-.. table:: Decoupling by region, base revision, slow corner (release 1.2, signoff-15)
+.. table:: Decoupling by region, base revision, slow corner (release 1.3)
 
    ============  ===========  ==========  ===========  ===========  ==========  =======
    Region        Charge (pC)  of it SRAM  ``decap_8``  ``decap_4``  Decap (pF)  Droop
    ============  ===========  ==========  ===========  ===========  ==========  =======
-   south band    202.36       0.00        55,064       1,292        1,881.4     9.96%
-   west strip    29.83        0.00        8,311        12           280.8       9.83%
+   south band    202.12       0.00        55,076       1,267        1,881.3     9.95%
+   west strip    29.86        0.00        8,311        12           280.8       9.85%
    street 0      34.09        16.05       7,512        227          257.5       12.26%
    street 1      33.61        16.06       7,654        214          262.1       11.87%
-   street 2      33.45        16.04       7,696        199          263.3       11.76%
-   street 3      33.79        16.05       7,527        212          257.8       12.14%
-   total         367.13       64.20       93,764       2,156        3,202.9     10.61%
+   street 2      33.45        16.04       7,696        199          263.3       11.77%
+   street 3      33.82        16.05       7,527        212          257.8       12.15%
+   total         366.95       64.20       93,776       2,131        3,202.9     10.61%
    ============  ===========  ==========  ===========  ===========  ==========  =======
+
+Release 1.2 gave the same droop within 0.02 points in every region. The
+energy floor revision reads 9.96% in the south band and 9.91% in the west
+strip, where its spares switch, and the same as the base in the streets.
 
 The estimate counts the switched charge of the logic and the SRAMs and the
 decap cells' capacitance. It leaves out the grid's resistance, the package
@@ -402,7 +427,13 @@ for a flop connect its clock to the nearest leaf buffer of the tree.
 
 The energy floor revision uses some of these spares for the floor's logic,
 and ``eco/floor/spare_map.tsv`` names them. In that revision they are
-functional cells, and the eight flops among them sit on the scan chains.
+functional cells, and the eight flops among them sit on the scan chains. It
+uses 4 flops and 15 gates of the south band and 4 flops and 38 gates of the
+west strip, and leaves 86 flops and 285 gates in the south band, 38 flops
+and 151 gates in the west strip and every spare of the streets. Near the
+used clusters a logic cell then has as few as 5 spare flops and 18 spare
+gates within 500 um, so plan a later change there with fewer spares than
+the rule promises.
 
 .. table:: Spare clusters by region
 
@@ -424,7 +455,7 @@ hand-off package lists each cluster's middle and cells in ``spares.tsv``, and
 
 Each cluster's cells lie within about 30 um of its middle.
 
-.. table:: Spare cluster middles, final base of release 1.2 (signoff-15)
+.. table:: Spare cluster middles, final base of releases 1.2 and 1.3
 
    ============  ========  ========  ============  ========  ========  ============  ========  ========
    Cluster       x (um)    y (um)    Cluster       x (um)    y (um)    Cluster       x (um)    y (um)
@@ -476,7 +507,7 @@ of the block therefore does not run the density rules.
    ==========================  ==========================================================
 
 Plan the fill from the block's own density in the table below. It is read
-from the base's final GDS of release 1.2 (signoff-15), flattened with the
+from the base's final GDS of release 1.2, flattened with the
 SRAMs and cells, over the whole die and over windows of 800 um stepped by
 400 um. The limits are the kit's density rules as the SG13G2 Open Source
 Layout Rules give them, in sections 5.6 (Activ:filler), 5.9
@@ -509,6 +540,8 @@ Every metal layer lies below the kit's minimum over the whole die, and several
 windows below the window minimum, so the chip's fill must add to each of them
 over the block. The 120 MHz revision differs from the base only in a few
 resized cells and the wires around them, and its figures agree to 0.01 points.
+The three revisions of release 1.3 give the same figures as the table to 0.1
+points, and the energy floor's wires add at most 0.02 points to any layer.
 ``scripts/layer_density.py`` gives them for any GDS.
 
 Passes, coverage and replays
@@ -616,28 +649,33 @@ the RTL ties ``scan_out`` low and only the layout netlist carries the chains.
 check of the block sees their own delay. ``scan_en`` reaches the scan enable
 of 7,211 flops and the test enable of 202 clock gates, and ``test_mode``
 reaches the 4 bypass gates of the two reset synchronizers, behind which lie
-the reset pins of 7,207 flops. The table gives the time that each control
+the reset pins of 7,207 flops. The energy floor revision adds its eight
+flops to both counts. The table gives the time that each control
 needs between its change at the block's pin and the next rising edge of
 ``clk`` or ``tb_clk`` at its pin, and how long it must then stay unchanged
 after an edge. Each figure is the worst over every load, from the control's
 latest (or earliest) arrival, the load's setup or recovery time (or hold or
-removal time) and its clock insertion, at the slow and fast corners of both
-revisions' final layouts, with the sign-off's parasitics and derates.
+removal time) and its clock insertion, at the slow and fast corners of the
+three revisions' final layouts, with the sign-off's parasitics and derates.
 
-.. table:: Test control timing at the pins, release 1.2 layouts (signoff-15)
+.. table:: Test control timing at the pins, worst of the three revisions
 
-   ===============  ============  ==================  ===================  ==================
-   Control          Corner        Latest arrival      Settle before edge   Hold after edge
-   ===============  ============  ==================  ===================  ==================
-   ``scan_en``      slow          6.50 ns             5.98 ns              0.77 ns
-   ``scan_en``      fast          2.33 ns             2.07 ns              0.50 ns
-   ``test_mode``    slow          6.58 ns at a reset  5.59 ns              0.33 ns
-   ``test_mode``    fast          2.37 ns at a reset  1.94 ns              0.34 ns
-   ===============  ============  ==================  ===================  ==================
+   ===============  ============  ===========  ===========  ===========  ===========  ===========  ===========
+   Control          Corner        Latest, 1.2  Latest, 1.3  Settle, 1.2  Settle, 1.3  Hold, 1.2    Hold, 1.3
+   ===============  ============  ===========  ===========  ===========  ===========  ===========  ===========
+   ``scan_en``      slow          6.50 ns      6.40 ns      5.98 ns      5.95 ns      0.77 ns      0.80 ns
+   ``scan_en``      fast          2.33 ns      2.29 ns      2.07 ns      2.04 ns      0.50 ns      0.48 ns
+   ``test_mode``    slow          6.58 ns      6.74 ns      5.59 ns      5.64 ns      0.33 ns      0.23 ns
+   ``test_mode``    fast          2.37 ns      2.39 ns      1.94 ns      1.95 ns      0.34 ns      0.31 ns
+   ===============  ============  ===========  ===========  ===========  ===========  ===========  ===========
+
+The latest arrival of ``test_mode`` is at a flop's reset pin behind the
+synchronizers' bypass gates.
 
 Change ``scan_en`` and ``test_mode`` at least 6.2 ns before the next clock
-edge and hold them at least 0.9 ns after the last one. The settle and hold
-figures of both revisions agree within 2 ps. Release 1.1 needed 5.80 ns
+edge and hold them at least 0.9 ns after the last one. In release 1.3 the
+settle and hold figures of the base and the 120 MHz revision agree within
+2 ps, and the energy floor revision's lie within 0.02 ns of theirs. Release 1.1 needed 5.80 ns
 before an edge and 0.86 ns after it, and release 1.0 6.14 ns and 0.77 ns, so
 the same tester program serves every release since 1.1. The figures count
 from the input of the ``sg13g2_buf_4`` that the constraints assume at every

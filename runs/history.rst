@@ -165,21 +165,26 @@ metal"). Every logic cell there still has a cluster with unused spares within
 473 fewer than 30 spare gates, so the reach rule is not met in those two
 regions of that revision. The streets still meet it.
 
-Release 1.3 is not yet released. The energy floor revision passed sign-off
-in trial floor-6 on release 1.2's build and in the release run signoff-17. Run signoff-16, a first clean build, showed
-that the flow's clock tree step stores its cells in another order on each
-run, so a rebuild is another layout with other base layers, and an energy
-floor for silicon with release 1.2's base layers must be made on
-signoff-15's database. On signoff-16's base the energy floor's nets
-``floor[0]``, ``floor[2]`` and ``floor[4]`` broke the Metal4 antenna rule
-after two rounds of jumpers. The stage now routes such nets again on widened
-guides below Metal5, which cleared them in trial floor-7 on that build. The
-release run, signoff-17, made ``make signoff-base-120`` and then ``make
-signoff-floor`` on one clean clone at commit 56cb7dd in 210 and 71 minutes,
-with SIGNOFF PASS on all three configurations and all 44 own checks passed.
-Its release runs of the command and its hand-off package have not run. The reference model's noise reports agree with
-the plan's figures to within 20% on other seeds, but no seed reproduced them
-exactly.
+Release 1.3 is commit 2e4e320. The energy floor revision passed sign-off
+in trial floor-6 on release 1.2's build and in the release run signoff-17.
+Run signoff-16, a first clean build, showed that the flow's clock tree step
+stores its cells in another order on each run, so a rebuild is another
+layout with other base layers, and an energy floor for silicon with release
+1.2's base layers must be made on signoff-15's database. On signoff-16's
+base the energy floor's nets ``floor[0]``, ``floor[2]`` and ``floor[4]``
+broke the Metal4 antenna rule after two rounds of jumpers. The stage now
+routes such nets again on widened guides below Metal5, which cleared them in
+trial floor-7 on that build. The release run, signoff-17, made ``make
+signoff-base-120`` and then ``make signoff-floor`` on one clean clone at
+commit 56cb7dd in 210 and 71 minutes, with SIGNOFF PASS on all three
+configurations and all 44 own checks passed. At 2e4e320 on the same build,
+``signoff run --release`` passed on the three configurations and ``make
+handoff`` packaged the three revisions with its Liberty and SDC checks
+passed. The repair round rests on the router finding room below Metal5, and
+a build where it does not would stop the stage after two rounds.
+
+The reference model's noise reports agree with the plan's figures to within
+20% on other seeds, but no seed reproduced them exactly.
 
 Two mutants survive, lost resets on ``u_detect.threshold_valid`` and
 ``g_street[0].u_street.access_valid``. No legal stimulus at the ports tells

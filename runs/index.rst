@@ -122,8 +122,9 @@ antenna repair round; its sign-off failed only the comparison with floor-6's
 record. The rows ending in s17 are the three revisions of signoff-17, the
 release run of release 1.3 made as ``make signoff-base-120`` and then ``make
 signoff-floor`` on one clean clone at commit 56cb7dd, with SIGNOFF PASS on
-all three (record "Release 1.3, the energy floor in metal", section "The
-release run, signoff-17").
+all three, whose release runs passed at 2e4e320 (record "Release 1.3, the
+energy floor in metal", sections "The release run, signoff-17" and "Release
+runs and hand-off").
 
 The records below explain the runs that decided something.
 
