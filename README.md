@@ -91,7 +91,7 @@ a row names another run.
 
 | Figure, energy floor revision | Target | Release 1.2, 120 MHz (signoff-15) | Energy floor on release 1.2's build (floor-6) | Energy floor revision, release 1.3 (signoff-17) |
 | --- | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS with the locked limits | SIGNOFF PASS `acq_eco` | SIGNOFF PASS `acq_floor`, 31 passed | SIGNOFF PASS `acq_floor`, 30 passed with `RECORD=1`, and 31 passed with `--release` |
+| Sign-off | SIGNOFF PASS with the locked limits | SIGNOFF PASS `acq_eco` | SIGNOFF PASS `acq_floor`, 31 passed | SIGNOFF PASS `acq_floor`, 30 passed with `RECORD=1` and 31 with `--release`; the lock check, not applicable in the clone, passed alone |
 | Setup, func, slow / typical / fast | met at 8.3333 ns | +0.071 / +1.797 / +2.102 ns | +0.068 / +1.782 / +2.093 ns | +0.058 / +1.779 / +2.084 ns |
 | Hold, func, slow / typical / fast | met | +0.128 / +0.072 / +0.044 ns | +0.128 / +0.072 / +0.044 ns | +0.110 / +0.059 / +0.034 ns |
 | Setup and hold, shift | met at 40 ns | +1.690 ns, +0.044 ns at fast | +1.683 ns, +0.044 ns at fast | +1.565 ns, +0.034 ns at fast |
