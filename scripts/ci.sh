@@ -75,6 +75,23 @@ if [ $status -eq 0 ]; then
 fi
 record function_120 $status
 
+# Patch the RTL and run the bench of the energy floor revision
+echo "ci: patched RTL of the energy floor revision"
+make floor-rtl > build/ci/floor_rtl.log 2>&1
+status=$?
+cat build/ci/floor_rtl.log
+if [ $status -eq 0 ]; then
+  echo "ci: sign-off bench of the energy floor revision"
+  signoff run signoff/acq_floor.toml --only lock,design,bench -j 6 --out build/signoff/ci_function_floor > build/ci/function_floor.log 2>&1
+  status=$?
+  cat build/ci/function_floor.log
+  if [ $status -eq 0 ]; then
+    verdict build/ci/function_floor.log "SIGNOFF PARTIAL"
+    status=$?
+  fi
+fi
+record function_floor $status
+
 wait $flow_pid
 status=$?
 tail -n 40 build/ci/flow.log

@@ -166,7 +166,7 @@ NumPy.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command (CI runs it through `.ci/run`): model tests, case regeneration, bench, coverage and mutants, the bench at 8.3333 ns, flow through global placement with the floorplan check, early sign-off |
+| `make ci` | the test command (CI runs it through `.ci/run`): model tests, case regeneration, bench, coverage and mutants, the bench at 8.3333 ns, the energy floor patch applied without fuzz and the bench on the patched RTL, flow through global placement with the floorplan check, early sign-off |
 | `make signoff` | the full sign-off of the three revisions from a clean build to GDS with every ECO, `signoff run` on `signoff/acq.toml`, `signoff/acq_eco.toml` and `signoff/acq_floor.toml`, each started as soon as its layout exists, and the project's own checks on every layout (`RECORD=1` renews `runs/signoff.csv`) |
 | `make signoff-base-120`, then `make signoff-floor` | the same run in two calls on one build: the base and the 120 MHz revision first, then the energy floor revision, which checks first that make has nothing left to redo in the 120 MHz revision |
 | `make layout` | synthesis to GDS in `build/flow`, then the hold and pin ECO into the variant `base_eco` and the 120 MHz timing ECO into `base_120` |
