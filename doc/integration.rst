@@ -561,7 +561,7 @@ reports with start time 16 or more from every pass but the first, and reports
 with start time B - 2,064 or less from every pass that another follows. Then
 every unsaturated start time and every saturated run of up to 31 start times
 is reported exactly once, at the start time that one pass over the whole
-stream would give. The overlap is 31 samples longer than the 2,048 that the
+stream would give. The overlap is 28 samples longer than the 2,051 that the
 unsaturated peaks need, so that a pass which cuts a run at the seam leaves its
 report to the other pass. The specification, section Coverage and overlap,
 shows why.
@@ -574,8 +574,9 @@ start times away from those of one pass.
 Each pass advances the stream by B - 2,079 new samples, which the live
 stream delivers in the time that the engine takes 4 (B - 2,079) samples. The
 live pass and R replays need (R + 1) B samples, so R <= 3 - 8,316 / B. The
-120 MHz revision keeps the ratio of engine rate to live rate and so the
-replay count.
+restart command between two replays costs the engine 4 cycles, so two full
+replays need B of at least 8,317. The 120 MHz revision keeps the ratio of
+engine rate to live rate and so the replay count.
 
 .. table:: Worked example for B = 32,768
 
@@ -599,8 +600,8 @@ Energy floor
 
 Where the energy shift is set for strong bursts and the antenna is quiet, most
 bin sums are 0, so the ranked bin of the threshold is 0 and any largest sum of
-1 or more passes. The block then reports local peaks of noise with energies of
-10 or less. Each report takes an entry of the report queue, and a frame starts
+1 or more passes. The block then reports local peaks of noise with small
+energies. Each report takes an entry of the report queue, and a frame starts
 only while the queue can take every report that the frames in flight may
 produce, so a quiet antenna can fill the queue and hold back the sample
 stream. The canceller also spends a demodulation attempt on each report.
@@ -631,10 +632,29 @@ revisions. ``python3 model/noise_reports.py`` prints these figures.
    0.5 to 1.0       6      0       0             0            0               none needed
    ===============  =====  ======  ============  ===========  ==============  ===========
 
+Over many seeds the reports at 0.5 and 0.3 LSB rms keep energies below 16, so
+F = 1 still removes them. At higher noise the threshold works on sums above 0,
+and a rare report passes it by chance with a larger energy, which can pass
+F = 4. ``python3 model/noise_reports.py --spread-seeds 2000`` prints the
+second table in about 30 minutes.
+
+.. table:: Reports over noise alone in 4,001 start times, seeds 1 to 2,000
+
+   ===============  =====  ================  ==============  ===========  ===========  ===========
+   Noise (LSB rms)  Shift  Reports per seed  Largest energy  Most, F = 1  Most, F = 2  Most, F = 4
+   ===============  =====  ================  ==============  ===========  ===========  ===========
+   0.5              8      133 to 230        12              0            0            0
+   1.0              8      0 to 4            45              4            2            0
+   0.3              6      104 to 216        15              0            0            0
+   0.5              6      0 to 2            61              2            2            0
+   0.8              6      0 or 1            115             1            1            1
+   1.0              6      0                 none            0            0            0
+   ===============  =====  ================  ==============  ===========  ===========  ===========
+
 Set 16 F to about one sixteenth of the expected peak sum of the weakest burst
 that you must still detect. F = 1 to 4 removes every noise report in the
-table and stays far below the sum of any planned burst, and even the highest
-floor, F = 255, passes a planned burst at zero Doppler. The specification,
+first table and stays far below the sum of any planned burst, and even the
+highest floor, F = 255, passes a planned burst at zero Doppler. The specification,
 section Choosing the energy floor, derives these limits from the rule for the
 energy shift.
 

@@ -122,7 +122,7 @@ register can be read back.
    =========  ==============================================  ==========  ===========================
    0x00-0x7F  code store byte b, chip 8b + i in bit i         0x00        restarts the search
    0x80       energy shift in bits [3:0], bits [7:4] ignored  8           restarts the search
-   0x81       rank in bits [2:0]                              3           applies to frames started
+   0x81       rank in bits [2:0], bits [7:3] ignored          3           applies to frames started
                                                                           after the write
    0x82       scale, unsigned 4.4                             0x40 (4.0)  as for rank
    0x83       restart command, any data                       none        restarts the search
@@ -180,10 +180,18 @@ released and wraps after 2^27 ticks (13.4 s). A run flag rises with the first
 increment after release. The count reaches the core through a 3-flop
 synchronizer and the run flag through a 2-flop synchronizer. The stamp is the
 binary count as seen in the core in the cycle when the record enters the
-queue. The synchronizer lags the time base by a few ``clk`` cycles, always
+queue. A record that finds no record waiting behind the output register, while
+the output register is empty or taken in that cycle, shows on ``rpt_data`` at
+the ``clk`` edge that ends the cycle in which it enters the queue. The
+synchronizer lags the time base by a few ``clk`` cycles, always
 less than one ``tb_clk`` period, so a stamp is the count at entry or one less.
 A stamp never exceeds the count at the edge where its record first shows on
 ``rpt_data``.
+
+If ``clk`` stops while ``tb_clk`` runs, the synchronizer holds the last count
+that it sampled. A record that enters the queue within 3 ``clk`` cycles after
+``clk`` restarts carries the count from before the stop, and later records are
+stamped correctly.
 
 Stamp valid rises one ``clk`` cycle after the run flag as seen in the core and
 falls together with it. A record that enters the
@@ -194,7 +202,10 @@ Resets
 
 Both resets assert asynchronously and release through a two-flop
 synchronizer on their own clock. With ``test_mode`` at 1 the synchronizers are
-bypassed and reset comes straight from the pin. Assert a reset away from an
+bypassed and reset comes straight from the pin. Then ``smp_ready`` rises at the
+first ``clk`` edge after ``rst_n`` rises, and the time base counts from the
+first ``tb_clk`` edge after ``tb_rst_n`` rises. The release times in the table
+hold with ``test_mode`` at 0. Assert a reset away from an
 edge of its clock. The clock must run during a reset, because the minimum
 length is counted in its cycles.
 

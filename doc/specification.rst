@@ -95,7 +95,7 @@ DFT
 ~~~
 
 The 8-point DFT is radix-2 decimation in frequency on complex values
-(re, im). The two twiddles at 45 degrees use::
+(re, im) = (pI, pQ). The two twiddles at 45 degrees use::
 
    r(v) = floor(v * 181 / 256)      (arithmetic shift right by 8 of v * 181)
 
@@ -351,8 +351,8 @@ Choosing the energy floor
 
 Where the energy shift is set for strong bursts and the channel is quiet, most
 bin sums are 0. The ranked bin R(t) is then 0, any P(t) of 1 or more passes
-the threshold, and the peak pick reports local peaks of noise with energies of
-10 or less. Each such report takes a report queue entry, and a frame starts
+the threshold, and the peak pick reports local peaks of noise with small
+energies, below 16 at 0.5 and 0.3 LSB rms. Each such report takes a report queue entry, and a frame starts
 only while the queue can take every report that the frames in flight may
 produce, so a quiet antenna can fill the queue and hold back the sample
 stream. The canceller also spends a demodulation attempt on each report.
@@ -373,8 +373,8 @@ weakest burst that must still be detected, which leaves 12 dB for the loss
 between Doppler bins and for noise on the sum. For a burst at the planned
 amplitude this allows F up to 64, and for one at a quarter of it F up to 4.
 
-F = 1 to 4 removes the noise reports at the noise levels and shifts that the
-integration notes list. F = 1 (16) removes every one at 0.5 and 0.3 LSB rms,
+F = 1 to 4 removes the noise reports of seeds 1 to 8 at the noise levels and
+shifts that the integration notes list. F = 1 (16) removes every one at 0.5 and 0.3 LSB rms,
 and F = 4 (64) also the rare report at 1.0 LSB rms and shift 8. A floor of 64
 lies 24 dB below the smallest planned sum. Even the highest floor, 4,080 at
 F = 255, lies just under one quarter of the smallest planned sum and one
@@ -398,7 +398,7 @@ issuing slots. No register can be read back.
    =========  ==============================================  ==========  ===========================
    0x00-0x7F  code store byte b, chip 8b + i in bit i         0x00        restarts the search
    0x80       energy shift in bits [3:0], bits [7:4] ignored  8           restarts the search
-   0x81       rank in bits [2:0]                              3           applies to frames started
+   0x81       rank in bits [2:0], bits [7:3] ignored          3           applies to frames started
                                                                           after the write
    0x82       scale, unsigned 4.4                             0x40 (4.0)  as for rank
    0x83       restart command, any data                       none        restarts the search
@@ -485,9 +485,11 @@ samples. The live pass and R replays need (R + 1) B samples, so::
 
    R <= 3 - 8,316 / B
 
-For B = 32,768 this gives R <= 2.75, so two full replays fit. At exactly
-4 times the live rate no block length allows three. The 120 MHz revision keeps
-the ratio (7.5 Msps against 1.875 Msps) and the count.
+The restart command between two replays costs the engine 4 cycles, a quarter
+of a sample, so two full replays need B of at least 8,317. For B = 32,768 this
+gives R <= 2.75, so two full replays fit. At exactly 4 times the live rate no
+block length allows three. The 120 MHz revision keeps the ratio (7.5 Msps
+against 1.875 Msps) and the count.
 
 .. table:: Replays per block
 
@@ -496,7 +498,7 @@ the ratio (7.5 Msps against 1.875 Msps) and the count.
    ==============  ===============  ============
    4,158           1.00             1
    8,192           1.985            1
-   8,316           2.00             2
+   8,317           2.00             2
    16,384          2.49             2
    32,768          2.75             2
    65,536          2.87             2
@@ -549,7 +551,7 @@ Resets
 Each clock domain has its own reset, with asynchronous assertion and a release
 synchronized by ``acq_reset_sync`` (two flops) on its own clock. With
 ``test_mode`` at 1 both synchronizers are bypassed and reset comes straight
-from the pin.
+from the pin. The release times below hold with ``test_mode`` at 0.
 
 .. table:: Resets
 

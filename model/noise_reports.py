@@ -10,7 +10,6 @@ START_TIMES = 4001
 LENGTH = START_TIMES + model.SPAN - 1
 ROWS = [(0.5, 8), (1.0, 8), (0.3, 6), (0.5, 6), (0.8, 6), (1.0, 6)]
 FLOORS = [0, 1, 2, 4]
-SPREAD_SEEDS = range(1, 9)
 
 # Live start times per second, one per sample
 RATES = [("base", 1.8e6), ("120 MHz", 1.875e6)]
@@ -26,18 +25,24 @@ def noise_sums(seed, rms, shift):
     return model.start_time_sums(in_phase, quadrature, chips, shift)
 
 
-def reports(sums, floor):
+def reported_energies(sums, floor):
     detector = model.Detector()
-    count = 0
+    energies = []
     for row in sums.tolist():
-        if detector.finish(row, model.RESET_RANK, model.RESET_SCALE, floor) is not None:
-            count += 1
-    return count
+        decided = detector.finish(row, model.RESET_RANK, model.RESET_SCALE, floor)
+        if decided is not None:
+            energies.append(decided[1])
+    return energies
+
+
+def reports(sums, floor):
+    return len(reported_energies(sums, floor))
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spread-seeds", type=int, default=8)
     arguments = parser.parse_args()
 
     # Count reports of each row at each floor
@@ -66,17 +71,22 @@ def main():
         print(f"{rms:4.1f} {shift:5d} {largest:10d}" + "".join(f" {count:6d}" for count in counts))
 
     # Spread over other seeds
+    spread = range(1, arguments.spread_seeds + 1)
     print()
-    print(f"reports over seeds {SPREAD_SEEDS.start} to {SPREAD_SEEDS.stop - 1}, most at each floor")
-    print(f"{'rms':>4s} {'shift':>5s}  {'at floor 0':32s}{floors}")
+    print(f"reports over seeds {spread.start} to {spread.stop - 1}, fewest and most at floor 0,"
+          f" most at each floor, largest reported P at floor 0")
+    print(f"{'rms':>4s} {'shift':>5s} {'fewest':>7s}{floors} {'largest P':>10s}")
     for rms, shift in ROWS:
         counts = []
-        for seed in SPREAD_SEEDS:
+        largest = 0
+        for seed in spread:
             sums = noise_sums(seed, rms, shift)
-            counts.append([reports(sums, floor) for floor in FLOORS])
-        first = " ".join(str(row[0]) for row in counts)
+            energies = reported_energies(sums, 0)
+            largest = max([largest] + energies)
+            counts.append([len(energies)] + [reports(sums, floor) for floor in FLOORS[1:]])
+        fewest = min(row[0] for row in counts)
         most = "".join(f" {max(row[index] for row in counts):6d}" for index in range(len(FLOORS)))
-        print(f"{rms:4.1f} {shift:5d}  {first:32s}{most}", flush=True)
+        print(f"{rms:4.1f} {shift:5d} {fewest:7d}{most} {largest:10d}", flush=True)
 
 
 if __name__ == "__main__":
