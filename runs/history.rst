@@ -186,6 +186,10 @@ a build where it does not would stop the stage after two rounds.
 The reference model's noise reports agree with the plan's figures to within
 20% on other seeds, but no seed reproduced them exactly.
 
+Over seeds 1 to 2,000 the noise model gives rare reports at shift 6 that
+seeds 1 to 8 do not show, and one of them, energy 115 at 0.8 LSB rms, passes
+F = 4. The record "Release 1.3, the energy floor in metal" gives the run.
+
 Two mutants survive, lost resets on ``u_detect.threshold_valid`` and
 ``g_street[0].u_street.access_valid``. No legal stimulus at the ports tells
 them from the design. Each bit is loaded from a register that ``rst_n``
