@@ -120,7 +120,7 @@ runs, not here, except where a row says what a check was seen to do.
      - ``scripts/droop_estimate.py`` table by region on both final layouts in ``make signoff``
    * - N1
      - medium
-     - Shift 8, set for strong bursts, with the reset rank 3 and scale 4.0, over noise alone of 0.5 LSB rms. Most bin sums are 0, so R(t) is 0, any P(t) of 1 or more passes, and the peak pick reports 153 local peaks of energy 10 or less in 4,001 start times, about 68,800 a second at 1.8 Msps. Each takes a report queue entry, which can hold back the sample stream, and a demodulation attempt in the canceller.
+     - Shift 8, set for strong bursts, with the reset rank 3 and scale 4.0, over noise alone of 0.5 LSB rms. Most bin sums are 0, so R(t) is 0, any P(t) of 1 or more passes, and the peak pick reports 153 local peaks of energy below 16 in 4,001 start times, about 68,800 a second at 1.8 Msps. Each takes a report queue entry, which can hold back the sample stream, and a demodulation attempt in the canceller.
      - The energy floor revision adds register 0x84, the energy floor F, reset 0. An unsaturated start time passes only if P(t) >= 16 F as well. A write to 0x84 restarts the search, so the detector reads the register directly. In the base and the 120 MHz revision 0x84 stays reserved.
      - model tests of the floor and of the engine with the floor, ``model/noise_reports.py`` over noise alone, and the case floor in testbench run config_floor
    * - E1

@@ -614,29 +614,37 @@ you write the shift, ahead of a block. A packet from 0x80 can carry the
 shift, rank, scale, restart command and floor in one, and the other two
 revisions ignore its last byte.
 
-The table gives the reports over noise alone from the reference model.
-The noise is Gaussian on I and Q, rounded and clipped to the 4-bit range,
-under a random code, with the reset rank 3 and scale 4.0, over 4,001 start
-times. At the live rate there is one start time per sample, so the rates
-assume 1.8 Msps for the base revision and 1.875 Msps for the 120 MHz
-revisions. ``python3 model/noise_reports.py`` prints these figures.
+The first table gives the reports over noise alone from the reference model
+with seed 1. The noise is Gaussian on I and Q, rounded and clipped to the
+4-bit range, under a random code, with the reset rank 3 and scale 4.0, over
+4,001 start times. At the live rate there is one start time per sample, so the
+rates assume 1.8 Msps for the base revision and 1.875 Msps for the 120 MHz
+revisions. The last column gives a floor that removes every report at that
+noise level and shift over seeds 1 to 2,000, by the second table's largest
+energies.
+``python3 model/noise_reports.py`` prints the first table.
 
-.. table:: Reports over noise alone in 4,001 start times, floor 0
+.. table:: Reports over noise alone in 4,001 start times, floor 0, seed 1
 
-   ===============  =====  ======  ============  ===========  ==============  ===========
-   Noise (LSB rms)  Shift  Seed 1  Seeds 1 to 8  Per s, base  Per s, 120 MHz  Removed by
-   ===============  =====  ======  ============  ===========  ==============  ===========
-   0.5              8      153     142 to 190    68,800       71,700          F = 1
-   1.0              8      0       0 or 1        0            0               F = 4
-   0.3              6      175     151 to 177    78,700       82,000          F = 1
-   0.5 to 1.0       6      0       0             0            0               none needed
-   ===============  =====  ======  ============  ===========  ==============  ===========
+   ===============  =====  =======  ===========  ==============  ===========
+   Noise (LSB rms)  Shift  Reports  Per s, base  Per s, 120 MHz  Removed by
+   ===============  =====  =======  ===========  ==============  ===========
+   0.5              8      153      68,800       71,700          F = 1
+   1.0              8      0        0            0               F = 4
+   0.3              6      175      78,700       82,000          F = 1
+   0.5              6      0        0            0               F = 4
+   0.8              6      0        0            0               F = 8
+   1.0              6      0        0            0               none needed
+   ===============  =====  =======  ===========  ==============  ===========
 
-Over many seeds the reports at 0.5 and 0.3 LSB rms keep energies below 16, so
-F = 1 still removes them. At higher noise the threshold works on sums above 0,
-and a rare report passes it by chance with a larger energy, which can pass
-F = 4. ``python3 model/noise_reports.py --spread-seeds 2000`` prints the
-second table in about 30 minutes.
+Over seeds 1 to 2,000 the reports at 0.5 LSB rms and shift 8 and at 0.3 LSB
+rms and shift 6 keep energies below 16, so F = 1 removes them. At higher noise
+the threshold works on sums above 0, and a report passes it only by chance,
+with a larger energy. F = 4 removes those at 1.0 LSB rms and shift 8 and at
+0.5 LSB rms and shift 6. At 0.8 LSB rms and shift 6 a seed gives at most one
+report, of energy up to 115, which passes F = 4 and not F = 8. ``python3
+model/noise_reports.py --spread-seeds 2000`` prints the second table in about
+30 minutes.
 
 .. table:: Reports over noise alone in 4,001 start times, seeds 1 to 2,000
 
@@ -652,11 +660,11 @@ second table in about 30 minutes.
    ===============  =====  ================  ==============  ===========  ===========  ===========
 
 Set 16 F to about one sixteenth of the expected peak sum of the weakest burst
-that you must still detect. F = 1 to 4 removes every noise report in the
-first table and stays far below the sum of any planned burst, and even the
-highest floor, F = 255, passes a planned burst at zero Doppler. The specification,
-section Choosing the energy floor, derives these limits from the rule for the
-energy shift.
+that you must still detect. Every floor in the first table's last column
+stays far below the sum of any planned burst, and even the highest floor,
+F = 255, passes a planned burst at zero Doppler. The specification, section
+Choosing the energy floor, derives these limits from the rule for the energy
+shift.
 
 Test and tie-offs
 -----------------

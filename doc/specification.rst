@@ -352,17 +352,18 @@ Choosing the energy floor
 Where the energy shift is set for strong bursts and the channel is quiet, most
 bin sums are 0. The ranked bin R(t) is then 0, any P(t) of 1 or more passes
 the threshold, and the peak pick reports local peaks of noise with small
-energies, below 16 at 0.5 and 0.3 LSB rms. Each such report takes a report queue entry, and a frame starts
-only while the queue can take every report that the frames in flight may
-produce, so a quiet antenna can fill the queue and hold back the sample
-stream. The canceller also spends a demodulation attempt on each report.
+energies, below 16 at 0.5 LSB rms and shift 8 and at 0.3 LSB rms and shift 6.
+Each such report takes a report queue entry, and a frame starts only while
+the queue can take every report that the frames in flight may produce, so a
+quiet antenna can fill the queue and hold back the sample stream. The
+canceller also spends a demodulation attempt on each report.
 
 The reference model over noise alone of 0.5 LSB rms at shift 8, with the
-reset rank and scale, gives 153 reports in 4,001 start times. At one start
-time per live sample that is about 68,800 reports a second at the base
-revision's 1.8 Msps, and 71,700 at the 1.875 Msps of the 120 MHz plan. The
-integration notes, section Energy floor, give the figures for other noise
-levels and shifts.
+reset rank and scale, gives 153 reports in 4,001 start times with seed 1
+(133 to 230 over seeds 1 to 2,000). At one start time per live sample that is
+about 68,800 reports a second at the base revision's 1.8 Msps, and 71,700 at
+the 1.875 Msps of the 120 MHz plan. The integration notes, section Energy
+floor, give the figures for other noise levels and shifts.
 
 The floor only has to clear these noise peaks, so keep it far below the
 bursts that you must detect. At the shift that the rule above gives, a planned
@@ -373,9 +374,11 @@ weakest burst that must still be detected, which leaves 12 dB for the loss
 between Doppler bins and for noise on the sum. For a burst at the planned
 amplitude this allows F up to 64, and for one at a quarter of it F up to 4.
 
-F = 1 to 4 removes the noise reports of seeds 1 to 8 at the noise levels and
-shifts that the integration notes list. F = 1 (16) removes every one at 0.5 and 0.3 LSB rms,
-and F = 4 (64) also the rare report at 1.0 LSB rms and shift 8. A floor of 64
+Over seeds 1 to 2,000 of the reference model's noise, F = 1 (16) removes
+every noise report at 0.5 LSB rms and shift 8 and at 0.3 LSB rms and shift 6.
+F = 4 (64) also removes those at 1.0 LSB rms and shift 8 and at 0.5 LSB rms
+and shift 6. At 0.8 LSB rms and shift 6 a report of energy up to 115 passes
+F = 4. The integration notes list each noise level and shift. A floor of 64
 lies 24 dB below the smallest planned sum. Even the highest floor, 4,080 at
 F = 255, lies just under one quarter of the smallest planned sum and one
 eighth of the largest, so no setting of the floor stops a planned burst at

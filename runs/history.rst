@@ -186,9 +186,11 @@ a build where it does not would stop the stage after two rounds.
 The reference model's noise reports agree with the plan's figures to within
 20% on other seeds, but no seed reproduced them exactly.
 
-Over seeds 1 to 2,000 the noise model gives rare reports at shift 6 that
-seeds 1 to 8 do not show, and one of them, energy 115 at 0.8 LSB rms, passes
-F = 4. The record "Release 1.3, the energy floor in metal" gives the run.
+Over seeds 1 to 2,000 the noise model gives reports at shift 6 that seeds 1
+to 8 do not show. At 0.5 LSB rms they need F = 4, and at 0.8 LSB rms a seed
+gives at most one, of energy up to 115, which passes F = 4. The floor advice
+rests on the model's noise, not on a measured channel. The record "Release
+1.3, the energy floor in metal" gives the run.
 
 Two mutants survive, lost resets on ``u_detect.threshold_valid`` and
 ``g_street[0].u_street.access_valid``. No legal stimulus at the ports tells

@@ -154,7 +154,7 @@ Open, with the reasons in full in the record "Project history", section "Open it
 * The energy floor revision, which uses 61 spares, does not meet the spare reach rule in the south band and the west strip: 192 logic cells have fewer than 8 spare flops within 500 um (fewest 5) and 473 fewer than 30 spare gates (fewest 18). This is the cost of the change and is not counted as met. In the base and the 120 MHz revision the rule is met exactly at the ends of the streets and at the south band's corners.
 * The energy floor's antenna repair relies on the router finding room below Metal5 for the long floor nets. On a build where it does not, the stage stops after two rounds.
 * The reference model's noise reports match the plan's figures only to within 20%, on no one seed exactly.
-* Over seeds 1 to 2,000 of the noise model, one seed at 0.8 LSB rms and shift 6 gives a report of energy 115, which passes F = 4. Such reports pass the threshold by chance at noise levels where the floor is not needed on seeds 1 to 8. The integration notes, section Energy floor, list them.
+* F = 4 does not remove every report over noise alone in the reference model. Over seeds 1 to 2,000 at 0.8 LSB rms and shift 6, a seed gives at most one report, of energy up to 115, which passes F = 4. The floor advice rests on the model's noise, not on a measured channel. The integration notes, section Energy floor, give the tables.
 * In release 1.2, 584 of the 892 hold delay cells could still go at zero margin, most of them on the chains into the SRAM data inputs, which the hold ECO keeps. Release 1.3's base holds 891, and how many of them could go has not been measured.
 * Two mutants survive, lost resets that no legal stimulus at the ports can expose.
 * 54,696 cells against the 30,000 estimate, since the 4-lane build is only 3.6% smaller and misses the throughput goal.
