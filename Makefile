@@ -3,7 +3,21 @@
 LANES ?= 8
 NUM_CORES ?= 8
 FLOW_VARIANT ?= $(if $(filter 8,$(LANES)),base,lanes$(LANES))
+
+# Fixed paths
+# The clock tree step stores its cells in an order that follows the memory layout of
+# its process, which the environment and the checkout's path move. A build at another
+# path or from another shell then gives another layout. scripts/fixed_paths.sh runs
+# every layout goal with the checkout and build folder mounted at fixed paths and a
+# clean environment, so that a build repeats cell for cell.
+FIXED_ROOT = /tmp/sikasso-acq
+LAYOUT_GOALS = synth floorplan place cts grt route finish place-check layout eco eco-120 \
+	eco-120-current floor-synth eco-floor
+ifeq ($(CURDIR),$(FIXED_ROOT)/source)
+WORK_HOME = $(FIXED_ROOT)/build/flow
+else
 WORK_HOME ?= $(CURDIR)/build/flow
+endif
 
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/acq/$(FLOW_VARIANT)
 OBJECTS = $(WORK_HOME)/objects/ihp-sg13g2/acq/$(FLOW_VARIANT)
@@ -19,20 +33,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR = /tmp
 
-.PHONY: synth floorplan place cts grt route finish place-check clean-flow
+.PHONY: clean-flow
 
-# Flow stages
-synth floorplan place cts grt route finish:
-	$(ORFS) $@
-
-# Placement check
+# Placement check settings
 # Hand the check the flow's own values of the settings that it judges.
 CHECKED_SETTINGS = STARTING_UTILIZATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-
-place-check:
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
-	env $$($(ORFS) $(addprefix print-,$(CHECKED_SETTINGS)) | sed -n 's/^\([A-Z_]*\): /\1=/p') \
-		RESULTS_DIR=$(RESULTS) openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 clean-flow:
 	rm -rf $(WORK_HOME)/*/ihp-sg13g2/acq/$(FLOW_VARIANT)
@@ -64,13 +69,7 @@ picture:
 picture-final:
 	openroad -python -exit scripts/layout_png.py $(FINAL)/6_final.odb runs/layout.png
 
-# Layout to GDS
-.PHONY: layout place-check-final views
-
-layout:
-	$(ORFS) finish
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory eco-120
+.PHONY: place-check-final views
 
 # Hold and pin ECO on the routed database
 ECO_VARIANT = $(FLOW_VARIANT)_eco
@@ -83,40 +82,11 @@ ORFS_ECO = env ECO_SOURCE=$(RESULTS)/6_final.odb ECO_SPEF=$(ECO_OBJECTS)/eco.spe
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(ECO_VARIANT) \
 	LANES=$(LANES) NUM_CORES=$(NUM_CORES) $(NO_FLOW_DROP)
 
-.PHONY: eco
-eco: $(FINAL)/6_final.gds
-
-$(ECO_OBJECTS)/eco_budget.tcl: $(RESULTS)/6_final.odb flow/eco_budget.tcl constraints/acq_func.sdc
-	mkdir -p $(FINAL) $(ECO_OBJECTS)
-	$(ORFS_ECO) run RUN_SCRIPT=flow/eco_budget.tcl RUN_LOG_NAME_STEM=6_0_eco_budget
-
 # Count the surplus delay cells of each chain at each corner and mode on the extracted
 # base, keeping DELAY_KEEP ns of hold slack, for the ECO to remove.
 DELAY_KEEP = 0.04
 DELAY_SESSIONS = fast:func fast:shift slow:func slow:shift
 DELAY_TABLES = $(foreach session,$(DELAY_SESSIONS),$(ECO_OBJECTS)/delay_$(subst :,_,$(session)).tsv)
-
-$(ECO_OBJECTS)/delay_tables: $(ECO_OBJECTS)/eco_budget.tcl scripts/delay_cells.tcl constraints/acq_func.sdc constraints/acq_shift.sdc
-	prior=""; \
-	for session in $(DELAY_SESSIONS); do \
-		corner=$${session%:*}; mode=$${session#*:}; \
-		sdc=$(CURDIR)/constraints/acq_$$mode.sdc; \
-		table=$(ECO_OBJECTS)/delay_$${corner}_$$mode; \
-		CORNER=$$corner MODE=$$mode ODB=$(RESULTS)/6_final.odb SPEF=$(ECO_OBJECTS)/eco.spef SDC=$$sdc \
-			KEEP=$(DELAY_KEEP) OUT=$$table.tsv PRIOR="$$prior" \
-			openroad -exit -no_init -threads $(NUM_CORES) scripts/delay_cells.tcl > $$table.log 2>&1 || { tail -n 20 $$table.log; exit 1; }; \
-		grep '^delay_cells' $$table.log; \
-		prior="$$prior $$table.tsv"; \
-	done
-	touch $@
-
-$(FINAL)/6_1_fill.odb: $(ECO_OBJECTS)/delay_tables flow/eco.tcl flow/eco_fill.tcl constraints/acq_shift.sdc
-	cp $(RESULTS)/6_final.sdc $(FINAL)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(FINAL)/6_final.sdc
-	env DELAY_TABLES="$(DELAY_TABLES)" DELAY_KEEP=$(DELAY_KEEP) $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-
-$(FINAL)/6_final.gds: $(FINAL)/6_1_fill.odb
-	$(ORFS_ECO) do-6_report do-gds
 
 # Timing ECO at 120 MHz on the frozen base
 REVISION_VARIANT = $(FLOW_VARIANT)_120
@@ -127,20 +97,6 @@ ORFS_120 = env ECO_SOURCE=$(FINAL)/6_final.odb ECO_SPEF=$(OBJECTS_120)/base \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(REVISION_VARIANT) \
 	LANES=$(LANES) NUM_CORES=$(NUM_CORES) $(NO_FLOW_DROP)
-
-.PHONY: eco-120
-eco-120: $(FINAL_120)/6_final.gds
-
-$(OBJECTS_120)/base_slow.spef: $(FINAL)/6_final.gds scripts/extract.tcl
-	mkdir -p $(FINAL_120) $(OBJECTS_120)
-	ODB=$(FINAL)/6_final.odb OUT=$(OBJECTS_120)/base openroad -exit -no_init scripts/extract.tcl
-
-$(FINAL_120)/6_1_fill.odb: $(OBJECTS_120)/base_slow.spef flow/eco_120.tcl constraints/acq_func_120.sdc constraints/acq_func.sdc flow/eco_fill.tcl
-	$(ORFS_120) run RUN_SCRIPT=flow/eco_120.tcl RUN_LOG_NAME_STEM=6_0_eco_120
-	cp $(FINAL_120)/6_1_fill.sdc $(FINAL_120)/6_final.sdc
-
-$(FINAL_120)/6_final.gds: $(FINAL_120)/6_1_fill.odb
-	$(ORFS_120) do-6_report do-gds
 
 # Floorplan and scan check on the final database
 place-check-final:
@@ -322,7 +278,7 @@ FLOOR_VARIANT = floor_synth
 FLOOR_FILES = $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design_floor.json'))['files']))"))
 FLOOR_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/acq/$(FLOOR_VARIANT)
 
-.PHONY: floor-rtl floor-synth
+.PHONY: floor-rtl
 floor-rtl: $(FLOOR)/rtl.patched
 
 # Copy the RTL again whenever it or the patch changes. Check every hunk before applying
@@ -336,20 +292,6 @@ $(FLOOR)/rtl.patched: $(FLOOR_PATCH) rtl $(wildcard rtl/*)
 	patch -d $(FLOOR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(FLOOR_PATCH)
 	touch $@
 
-# Check the sources that synthesis read in the source attributes of its first result,
-# since the Yosys log at the flow's verbosity names none of them.
-floor-synth: $(FLOOR)/rtl.patched
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) \
-		FLOW_VARIANT=$(FLOOR_VARIANT) LANES=$(LANES) NUM_CORES=4 VERILOG_FILES="$(FLOOR_FILES)" synth
-	grep -o 'src "[^":]*' $(FLOOR_RESULTS)/1_1_yosys_canonicalize.rtlil | sed 's/^src "//' | sort -u > $(FLOOR)/synth_sources.txt
-	test -s $(FLOOR)/synth_sources.txt
-	if grep -v '/floor/rtl/' $(FLOOR)/synth_sources.txt; then \
-		echo "floor-synth: synthesis read the files above from outside $(FLOOR)/rtl"; exit 1; fi
-	echo "floor-synth: all $$(wc -l < $(FLOOR)/synth_sources.txt) source files that synthesis read are in $(FLOOR)/rtl"
-	test $$(grep -c '^  sg13g2_dfrbpq_1 .floor\[[0-7]\]' $(FLOOR_RESULTS)/1_2_yosys.v) = 8 || \
-		{ echo "floor-synth: the netlist lacks the eight floor registers"; exit 1; }
-	echo "floor-synth: netlist $(FLOOR_RESULTS)/1_2_yosys.v holds the eight floor registers"
-
 # Energy floor in metal on the 120 MHz revision
 # Connect the spares that eco/floor/spare_map.tsv names, move the pins that
 # eco/floor/rewires.tsv names, and route the touched nets again.
@@ -361,14 +303,14 @@ ORFS_FLOOR = env ECO_SOURCE=$(FINAL_120)/6_final.odb SPARE_MAP=$(CURDIR)/eco/flo
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOOR_LAYOUT_VARIANT) \
 	LANES=$(LANES) NUM_CORES=$(NUM_CORES) $(NO_FLOW_DROP)
 
-.PHONY: eco-floor
-eco-floor: $(FINAL_FLOOR)/6_final.gds
-
-$(FINAL_FLOOR)/6_1_fill.odb: $(FINAL_120)/6_final.gds flow/eco_floor.tcl eco/floor/spare_map.tsv eco/floor/rewires.tsv
-	mkdir -p $(FINAL_FLOOR)
-	cp $(FINAL_120)/6_final.sdc $(FINAL_FLOOR)/6_1_fill.sdc
-	cp $(FINAL_120)/6_final.sdc $(FINAL_FLOOR)/6_final.sdc
-	$(ORFS_FLOOR) run RUN_SCRIPT=flow/eco_floor.tcl RUN_LOG_NAME_STEM=6_0_eco_floor
-
-$(FINAL_FLOOR)/6_final.gds: $(FINAL_FLOOR)/6_1_fill.odb
-	$(ORFS_FLOOR) do-6_report do-gds
+# Layout goals
+# Run them from the fixed paths, with the same LANES and NUM_CORES. The clean
+# environment drops MAKEFLAGS, so pass on a dry run or a question by hand.
+ifeq ($(CURDIR),$(FIXED_ROOT)/source)
+include flow/layout.mk
+else
+MODE_FLAGS = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n) $(if $(findstring q,$(firstword -$(MAKEFLAGS))),-q)
+.PHONY: $(LAYOUT_GOALS)
+$(LAYOUT_GOALS):
+	+bash scripts/fixed_paths.sh $(MAKE) --no-print-directory $(MODE_FLAGS) $@ LANES=$(LANES) NUM_CORES=$(NUM_CORES)
+endif

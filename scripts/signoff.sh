@@ -221,8 +221,8 @@ if wanted base; then
 else
   # Check that the 120 MHz revision of this build is current
   # The energy floor starts from it, so make must have nothing left to redo there.
-  echo "signoff: make -q $PWD/$flow/base_120/6_final.gds"
-  make -q $PWD/$flow/base_120/6_final.gds
+  echo "signoff: make eco-120-current"
+  make eco-120-current
   built=$?
   record flow_120_current $built
   if [ $built -eq 0 ]; then
