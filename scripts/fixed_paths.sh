@@ -46,7 +46,6 @@ exec "${namespace[@]}" env -i \
     mount --bind "$FIXED_CHECKOUT" "$FIXED_ROOT/source"
     mount --bind "$FIXED_BUILD" "$FIXED_ROOT/build"
     cd "$FIXED_ROOT/source"
-    unset FIXED_CHECKOUT FIXED_BUILD FIXED_ROOT
-    export PWD
+    unset FIXED_CHECKOUT FIXED_BUILD FIXED_ROOT OLDPWD
     exec "$@"
   ' fixed_paths "$@"
