@@ -386,74 +386,85 @@ proc read_capacitance_limits { files } {
 
 set capacitance_limits [read_capacitance_limits $::env(SLOW_LIB_FILES)]
 set heavy 0
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*"] -filter "direction == output"] {
-  set net [get_nets -quiet -of_objects $pin]
-  if { $net eq "" || $net eq "NULL" || [sta::is_clock $pin] } {
-    continue
+proc buffer_heavy_outputs { } {
+  set buffered 0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*"] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" || $net eq "NULL" || [sta::is_clock $pin] } {
+      continue
+    }
+    set key [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
+    if { ![dict exists $::capacitance_limits $key] } {
+      continue
+    }
+    set limit [expr { [dict get $::capacitance_limits $key] * 1e-12 }]
+    set load [$net capacitance slow max]
+    if { $load <= 0.85 * $limit } {
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set before [worst_slack max [lindex $::corners 0] -through $pin]
+    set name [insert_ahead sg13g2_buf_4 $net $loads [pin_location $pin] eco_load_[incr ::heavy]]
+    set after [worst_slack max [lindex $::corners 0] -through [get_pins $name/X]]
+    puts "eco: [get_full_name $pin] loaded with [format %.1f [expr { $load * 1e15 }]] fF of [format %.0f [expr { $limit * 1e15 }]], buffered by $name, shift setup slack [format %.3f $before] to [format %.3f $after] ns"
+    incr buffered
   }
-  set key [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
-  if { ![dict exists $capacitance_limits $key] } {
-    continue
-  }
-  set limit [expr { [dict get $capacitance_limits $key] * 1e-12 }]
-  set load [$net capacitance slow max]
-  if { $load <= 0.85 * $limit } {
-    continue
-  }
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  set before [worst_slack max [lindex $corners 0] -through $pin]
-  set name [insert_ahead sg13g2_buf_4 $net $loads [pin_location $pin] eco_load_[incr heavy]]
-  set after [worst_slack max [lindex $corners 0] -through [get_pins $name/X]]
-  puts "eco: [get_full_name $pin] loaded with [format %.1f [expr { $load * 1e15 }]] fF of [format %.0f [expr { $limit * 1e15 }]], buffered by $name, shift setup slack [format %.3f $before] to [format %.3f $after] ns"
+  return $buffered
 }
+buffer_heavy_outputs
 
 # Legalize the new cells alone
 puts "eco: [dict size $added] cells added"
 set placement_padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_placement_padding -global -left $placement_padding -right $placement_padding
-set locked {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getId]] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_added { } {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $::added [$inst getId]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_added
 
 # Drop the wires of every net that the new cells touch
-set touched {}
-foreach name [lsort -unique $rewired] {
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
-    continue
-  }
-  lappend touched $name
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-dict for {id inst} $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net isSpecial] || [lsearch -exact $touched [$net getName]] >= 0 } {
+proc drop_touched_wires { rewired } {
+  set touched {}
+  foreach name [lsort -unique $rewired] {
+    set net [$::block findNet $name]
+    if { $net eq "NULL" } {
       continue
     }
-    lappend touched [$net getName]
+    lappend touched $name
     set wire [$net getWire]
     if { $wire ne "NULL" } {
       odb::dbWire_destroy $wire
     }
   }
+  dict for {id inst} $::added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] || [lsearch -exact $touched [$net getName]] >= 0 } {
+        continue
+      }
+      lappend touched [$net getName]
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  puts "eco: [llength $touched] nets to route again"
 }
-puts "eco: [llength $touched] nets to route again"
+drop_touched_wires $rewired
 
 # Route the touched nets
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -464,20 +475,55 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append route_args " -verbose 1"
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt] $route_args]
-detailed_route {*}$route_args
+proc route_touched { round } {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+  detailed_route {*}$::route_args
 
-# Repair antennas
-set rounds 0
-while { [check_antennas] && $rounds < 3 } {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
+  # Repair antennas
+  set rounds 0
+  while { [check_antennas] && $rounds < 3 } {
+    repair_antennas
+    detailed_route {*}$::route_args
+    incr rounds
+  }
+  if { [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log] } {
+    puts "eco: antenna violations remain after $rounds rounds"
+  }
+  if { ![design_is_routed] } {
+    error "eco: the design has unrouted nets"
+  }
 }
-if { [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] } {
-  puts "eco: antenna violations remain after $rounds rounds"
-}
-if { ![design_is_routed] } {
-  error "eco: the design has unrouted nets"
+route_touched 1
+
+# Check the loads again on the routed wires
+# A net that lost its delay cells takes on their loads' wires, which the parasitics
+# read at the start do not hold, and the router may lengthen any net that it routes
+# again. One flop output read 318.6 fF of 300 fF at sign-off after an ECO that had
+# passed it. Extract the routed layout, and buffer and route again every output still
+# over 85% of its limit.
+define_process_corner -ext_model_index 0 X
+for { set round 2 } { 1 } { incr round } {
+  puts "eco: extracting the routed layout, round $round"
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/eco_round_$round.spef
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  global_route -start_incremental
+  set added [dict create]
+  set buffered [buffer_heavy_outputs]
+  if { $buffered == 0 } {
+    puts "eco: no output over 85% of its capacitance limit on the routed wires"
+    global_route -end_incremental
+    break
+  }
+  if { $round == 3 } {
+    error "eco: $buffered outputs still over 85% of their capacitance limit after round [expr { $round - 1 }]"
+  }
+  legalize_added
+  drop_touched_wires {}
+  route_touched $round
 }
 
 # Fill and write
