@@ -145,7 +145,7 @@ runs, not here, except where a row says what a check was seen to do.
      - the record of the release run, with its stage times
    * - E5
      - high
-     - The spare map was written on one build's 120 MHz database and named five data nets behind hold delay cells, such as ``net9718``. The flow's clock tree step stores its cells in another order on each run, so the hold repair numbers its cells anew. On a clean rebuild three of the five nets do not exist and one is another hold net, on ``head_payload[2]``. A rebuilt base also has other base layers than the taped-out one.
+     - The spare map was written on one build's 120 MHz database and named five data nets behind hold delay cells, such as ``net9718``. The flow's clock tree step stored its cells in another order in each build, since the order followed the build's paths and environment, so the hold repair numbered its cells anew. On a clean rebuild three of the five nets do not exist and one is another hold net, on ``head_payload[2]``. A rebuilt base also has other base layers than the taped-out one.
      - The map takes those inputs from the register pins that they feed, written ``@cell/pin``, and the stage stops if a moved scan input's old net does not keep exactly one scan input. A change for silicon starts from the taped-out build's own database.
      - the energy floor stage on run signoff-16's rebuilt base, and the scan link check, seen to fail on a map with one link moved
    * - E6

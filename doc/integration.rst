@@ -42,11 +42,12 @@ Energy floor). With the floor at its reset value of 0 it works as release
 restart the search.
 
 Take the energy floor revision's metal and via masks only with the base
-layers of the same build. The flow does not rebuild a layout cell for cell,
-since its clock tree step stores cells in a different order on each run, so
-a rebuild of the 120 MHz revision from its commit has other base layers. If
-your chip has taped out a build's base layers, have the energy floor made on
-that build's own final database.
+layers of the same build. The flow runs every layout step from fixed paths
+in a clean environment, so a rebuild from the same commit repeats the layout
+cell for cell. Builds up to release 1.3 ran from the caller's folder and
+shell, whose paths and variables changed the clock tree step's cell order,
+and they cannot be repeated. If your chip has taped out such a build's base
+layers, have the energy floor made on that build's own final database.
 
 Outline and pins
 ----------------

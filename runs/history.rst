@@ -168,7 +168,7 @@ regions of that revision. The streets still meet it.
 Release 1.3 is commit 2e4e320. The energy floor revision passed sign-off
 in trial floor-6 on release 1.2's build and in the release run signoff-17.
 Run signoff-16, a first clean build, showed that the flow's clock tree step
-stores its cells in another order on each run, so a rebuild is another
+stores its cells in another order in each build, so a rebuild is another
 layout with other base layers, and an energy floor for silicon with release
 1.2's base layers must be made on signoff-15's database. On signoff-16's
 base the energy floor's nets ``floor[0]``, ``floor[2]`` and ``floor[4]``
@@ -182,6 +182,18 @@ configurations and all 44 own checks passed. At 2e4e320 on the same build,
 handoff`` packaged the three revisions with its Liberty and SDC checks
 passed. The repair round rests on the router finding room below Metal5, and
 a build where it does not would stop the stage after two rounds.
+
+A clean ``make signoff`` at commit f8ecf52 on two other machines failed on
+one flop output over its capacitance limit in all three revisions and on two
+record items, the excepted endpoints and the 120 MHz ECO's cell share. The
+clock tree step's cell order was found to follow the paths and environment
+of the run, not chance, so each build at another path made another layout,
+and the excepted endpoints count the antenna diodes that routing puts on the
+reset nets. Since commit fbb1289 every layout goal runs from fixed paths in a
+clean environment, and two clones then gave the same clock tree database
+and the same detailed routing log through the first route. The hold ECO now extracts its routed layout again and
+buffers any output still over 85% of its limit (record "Repeatable builds
+and loads after the ECO route").
 
 The reference model's noise reports agree with the plan's figures to within
 20% on other seeds, but no seed reproduced them exactly.

@@ -145,4 +145,5 @@ The records below explain the runs that decided something.
    release_1_1
    release_1_2
    release_1_3
+   repeatable_build
    history

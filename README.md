@@ -48,18 +48,32 @@ rewiring 61 spare cells in metal alone. No cell is added, resized or moved,
 and the base layers, pins and outline equal the 120 MHz revision's. The
 second table compares it with release 1.2's 120 MHz revision.
 
-Signoff-17's base is a third layout of release 1.2's netlist. The flow
-rebuilds the same netlist and constraints from a commit, but not the same
-cells and wires, since its clock tree step stores its cells in a different
-order on each run, and the hold repair and scan order follow. Release 1.3's
-three revisions therefore share base layers with each other and not with
-release 1.2. An energy floor for a chip that taped out release 1.2's base
+Signoff-17's base is a third layout of release 1.2's netlist. Up to release
+1.3 the flow ran from the caller's folder and shell, and the clock tree
+step's cell order followed the paths and variables that it saw, so each of
+signoff-15, signoff-16 and signoff-17 made another layout, and the hold
+repair and scan order followed. Release 1.3's three revisions therefore share
+base layers with each other and not with release 1.2, and no later build
+repeats them. An energy floor for a chip that taped out release 1.2's base
 layers must be made by the same stage on signoff-15's own database, as trial
 floor-6 was, and the second table gives that trial's figures too. Release
 1.2 (commit fe9b844, run signoff-15), 1.1 (commit 73ab348, run signoff-14),
 1.0 (commit 0db006b) and 1.0.1 (commit 9cd23eb) can be rebuilt from their
 commits in the same sense. The first table gives signoff-17's figures unless
 a row names another run.
+
+A clean `make signoff` at commit f8ecf52 on other machines made another
+layout, which failed on one flop output at 318.6 fF of 300 fF and on two
+record items. Since commit fbb1289 every layout goal runs from fixed paths
+in a clean environment (`scripts/fixed_paths.sh`), and two clones then gave the
+same clock tree database, equal DEF and route guides after global routing,
+and the same detailed routing log through the first route. Since commit 3f74efb the hold ECO extracts its
+routed layout again and buffers any output still over 85% of its capacitance
+limit. On a test build its check found none, and the command's electrical
+check passed with no pin over (record "Repeatable builds and loads after the
+ECO route"). No release run has been made on the new flow yet, so
+`runs/signoff.csv` still holds signoff-17's figures, and a clean `make
+signoff` at this commit compares a new layout with them.
 
 | Target | Specification | Base, 115.2 MHz | 120 MHz revision | Runs |
 | --- | --- | --- | --- | --- |
@@ -150,7 +164,8 @@ Open, with the reasons in full in the record "Project history", section "Open it
 * The kit's density rules are not run, since the block has no fill of its own and the chip fills it. The extra DRC rules run apart from sign-off (`make drc-extra`), since they take about two hours a revision. They found no marker on release 1.2's build and on floor-6, and have not run on release 1.3's build.
 * The streets' first-order droop is 11.8% to 12.3% of the supply against the 10% budget, since their free rows cannot hold enough decap. No dynamic drop analysis has run.
 * Release 1.3's sign-off and release runs did not compare the locked limits, since the clone's folder has none beside it. The lock check passed when run alone in the working checkout.
-* The flow does not rebuild a layout cell for cell, so a clean run's base layers are not release 1.2's. An energy floor for a chip that taped out release 1.2 must be made on signoff-15's own database, as trial floor-6 was.
+* The new flow has no release run. The base, the 120 MHz revision and the energy floor revision must be built and signed off from fixed paths, with `RECORD=1`, before the record items of a clean `make signoff` can pass. The final databases of two clones have not been compared, and the ECO's second round has not yet had an output to buffer.
+* Builds up to release 1.3 cannot be repeated cell for cell, so a clean run's base layers are not release 1.2's or 1.3's. An energy floor for a chip that taped out release 1.2 must be made on signoff-15's own database, as trial floor-6 was.
 * The energy floor revision, which uses 61 spares, does not meet the spare reach rule in the south band and the west strip: 192 logic cells have fewer than 8 spare flops within 500 um (fewest 5) and 473 fewer than 30 spare gates (fewest 18). This is the cost of the change and is not counted as met. In the base and the 120 MHz revision the rule is met exactly at the ends of the streets and at the south band's corners.
 * The energy floor's antenna repair relies on the router finding room below Metal5 for the long floor nets. On a build where it does not, the stage stops after two rounds.
 * The reference model's noise reports match the plan's figures only to within 20%, on no one seed exactly.
@@ -163,8 +178,14 @@ Open, with the reasons in full in the record "Project history", section "Open it
 
 You need the installed `signoff` command (the project's sign-off), Verilator 5,
 Icarus Verilog 13, Yosys with read_slang, OpenROAD with OpenROAD-flow-scripts
-in `$FLOW_HOME`, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with
-NumPy.
+in `$FLOW_HOME`, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, Python 3 with
+NumPy, and `unshare` from util-linux. The layout goals (`make synth` to
+`make finish`, `place-check`, `layout`, `eco`, `eco-120`, `floor-synth` and
+`eco-floor`) run through `scripts/fixed_paths.sh`, which mounts the checkout
+at `/tmp/sikasso-acq/source` and the build folder at `/tmp/sikasso-acq/build`
+in a private mount namespace. It needs root or user namespaces. It passes
+on `LANES` and `NUM_CORES` from the make command line and drops every other
+variable of the caller, since the environment changes the layout.
 
 | Command | What it does |
 | --- | --- |
