@@ -64,12 +64,12 @@ a row names another run.
 
 A clean `make signoff` at commit f8ecf52 on other machines made another
 layout, which failed on one flop output at 318.6 fF of 300 fF and on two
-record items. Since commit fbb1289 every layout goal runs from fixed paths
-in a clean environment (`scripts/fixed_paths.sh`), and two clones then gave the
-same clock tree database, equal DEF and route guides after global routing,
-and the same detailed routing log through the first route. Since commit 3f74efb the hold ECO extracts its
-routed layout again and buffers any output still over 85% of its capacitance
-limit. On a test build its check found none, and the command's electrical
+record items. Since commits fbb1289 and ec050bf every layout goal runs from
+fixed paths in a clean environment (`scripts/fixed_paths.sh`), and two
+clones then gave the same clock tree database, equal DEF and route guides
+after global routing, and the same detailed routing log through the first
+route. Since commit 3f74efb the hold ECO extracts its routed layout again and
+buffers any output still over 85% of its capacitance limit. On a test build its check found none, and the command's electrical
 check passed with no pin over (record "Repeatable builds and loads after the
 ECO route"). No release run has been made on the new flow yet, so
 `runs/signoff.csv` still holds signoff-17's figures, and a clean `make
