@@ -146,9 +146,12 @@ What was not run
 ----------------
 
 The second round found nothing to buffer on this build, so its buffering,
-its route and its error have not run. No build made from fixed paths has
-reached the hold ECO yet, and the 120 MHz revision and the energy floor
-revision have not been built on the new flow. The records in
+its route and its error have not run. One build from fixed paths, ``make
+signoff-base-120`` with ``RECORD=1`` on a clean clone at 3f74efb with an
+empty home folder, finished its base in 157 minutes (``5_2_route``
+checksum ``b3cc2f13afacb7865523``) and was stopped in its hold ECO. The 120
+MHz revision and the energy floor revision have not been built on the new
+flow. The records in
 ``runs/signoff.csv`` are still signoff-17's. A clean ``make signoff`` at this
 commit builds a new layout, so its record items are compared with another
 layout's figures until a release run on the new flow writes its own.
