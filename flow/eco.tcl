@@ -495,18 +495,30 @@ proc route_touched { round } {
 }
 route_touched 1
 
+# Extract in a session of its own
+# extract_parasitics reorders every net's wires in place, and the detailed router then
+# stops on the result (DRT-1010, a corner with an end extension read as a non-orthogonal
+# wire). So this session writes the routed database to a file, a second openroad
+# extracts that, and this session reads only the parasitics.
+proc extract_apart { round } {
+  set db $::env(OBJECTS_DIR)/eco_round_$round.odb
+  set spef $::env(OBJECTS_DIR)/eco_round_$round.spef
+  write_db $db
+  exec env ECO_EXTRACT_DB=$db ECO_EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -exit -no_init -no_splash \
+    $::env(ACQ_FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
+  file delete $db
+  return $spef
+}
+
 # Check the loads again on the routed wires
 # A net that lost its delay cells takes on their loads' wires, which the parasitics
 # read at the start do not hold, and the router may lengthen any net that it routes
 # again. One flop output read 318.6 fF of 300 fF at sign-off after an ECO that had
 # passed it. Extract the routed layout, and buffer and route again every output still
 # over 85% of its limit.
-define_process_corner -ext_model_index 0 X
 for { set round 2 } { 1 } { incr round } {
   puts "eco: extracting the routed layout, round $round"
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/eco_round_$round.spef
-  write_spef $spef
+  set spef [extract_apart $round]
   foreach corner $corners {
     read_spef -corner $corner $spef
   }

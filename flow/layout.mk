@@ -41,7 +41,7 @@ $(ECO_OBJECTS)/delay_tables: $(ECO_OBJECTS)/eco_budget.tcl scripts/delay_cells.t
 	done
 	touch $@
 
-$(FINAL)/6_1_fill.odb: $(ECO_OBJECTS)/delay_tables flow/eco.tcl flow/eco_fill.tcl constraints/acq_shift.sdc
+$(FINAL)/6_1_fill.odb: $(ECO_OBJECTS)/delay_tables flow/eco.tcl flow/eco_extract.tcl flow/eco_fill.tcl constraints/acq_shift.sdc
 	cp $(RESULTS)/6_final.sdc $(FINAL)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(FINAL)/6_final.sdc
 	env DELAY_TABLES="$(DELAY_TABLES)" DELAY_KEEP=$(DELAY_KEEP) $(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
