@@ -43,8 +43,8 @@ restart the search.
 
 Take the energy floor revision's metal and via masks only with the base
 layers of the same build. The flow runs every layout step from fixed paths
-in a clean environment, so a rebuild from the same commit repeats the layout
-cell for cell. Builds up to release 1.3 ran from the caller's folder and
+in a clean environment, and two clones gave the same layout through global
+routing. Final databases of two rebuilds have not been compared. Builds up to release 1.3 ran from the caller's folder and
 shell, whose paths and variables changed the clock tree step's cell order,
 and they cannot be repeated. If your chip has taped out such a build's base
 layers, have the energy floor made on that build's own final database.

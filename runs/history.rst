@@ -191,9 +191,13 @@ of the run, not chance, so each build at another path made another layout,
 and the excepted endpoints count the antenna diodes that routing puts on the
 reset nets. Since commit fbb1289 every layout goal runs from fixed paths in a
 clean environment, and two clones then gave the same clock tree database
-and the same detailed routing log through the first route. The hold ECO now extracts its routed layout again and
-buffers any output still over 85% of its limit (record "Repeatable builds
-and loads after the ECO route").
+and the same detailed routing log through the first route. The hold ECO now
+extracts its routed layout in a second session and buffers any output still
+over 85% of its limit. Run signoff-18, ``make signoff`` with ``RECORD=1`` on
+a clean clone at commit 07377e6, gave SIGNOFF PASS on the three
+configurations, passed its 43 own checks, and wrote figures equal to
+signoff-17's in every row (record "Repeatable builds and loads after the ECO
+route").
 
 The reference model's noise reports agree with the plan's figures to within
 20% on other seeds, but no seed reproduced them exactly.

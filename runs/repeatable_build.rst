@@ -107,10 +107,44 @@ onto the net ahead of them, and routes every touched net again. Neither
 change is in the parasitics that it checked, so a net could leave the ECO
 over its limit.
 
-``flow/eco.tcl`` now extracts the layout again after its route, buffers
-every output still over 85% of its limit, routes the new nets, and extracts
-once more. It stops with an error if the outputs are still over after that
+``flow/eco.tcl`` now checks the loads again after its route. It writes the
+routed database to a file, a second openroad session extracts that file
+(``flow/eco_extract.tcl``), and the ECO reads the parasitics. It buffers
+every output still over 85% of its limit, routes the new nets, and checks
+once more. It stops with an error if outputs are still over after that
 round.
+
+The extraction runs in a session of its own because ``extract_parasitics``
+reorders every net's wires in place. At commit 3f74efb the ECO extracted in
+its own session. A probe on that ECO's database, which lowered the limit of
+the second round to 80% so that the round had outputs to buffer, stopped in
+detailed routing on 74 reordered wires::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1613.28, 1156.26) end=(1613.985, 1156.81), layer Metal2 on net net715
+
+The extraction had joined net715's five segments into one path with an end
+extension at a corner, which the router reads as a diagonal. The DEF of that
+database still draws net715's segments where they were, but the ECO at
+3f74efb wrote the reordered wires of every net into its database, and no DRC
+ran on it. The stock flow writes its final database before its extraction
+for the same reason.
+
+The same probe at 07377e6, on the routed base of the working checkout before
+its hold ECO, extracted in the second session and buffered 13 outputs of
+248.7 to 297.9 fF in its second round. It routed the 26 nets that they touch
+with no violation. Antenna repair then took two more routes, with 4 diodes
+and then 1, and ended with no fault. The third check found one output over
+80%, the flop output of the reported item, under 80% in the second round and
+now at 280.8 fF, and the stage stopped with its error::
+
+   eco: u_energy/g_bin[7].level[8]$_DFF_PN0_/Q loaded with 280.8 fF of 300, buffered by eco_load_101410744, shift setup slack 34.718 to 34.760 ns
+   Error: probe2.tcl, 230 eco: 1 outputs still over 85% of their capacitance limit after round 2
+
+The message names 85%, the stage's limit, since the probe changed only the
+comparison. So the second round's buffering, route and antenna repair and
+the error have each run once. A net can still grow in the last round's
+route, which is why the stage stops there rather than writing a database
+that it has not checked.
 
 The sign-off's parasitics are the same extraction with every capacitance
 scaled by 1.12 (its SPEF files give ``*C_UNIT 1.12 PF``), and the ratio was
@@ -119,7 +153,8 @@ ECO's final wires therefore stays under 95.2% at sign-off. The reported
 318.6 fF is 106%, so that net changed after the ECO's check.
 
 The stage ran at commit 3f74efb on a base built from the working checkout
-before the fixed paths, which is yet another layout. Its first pass buffered
+before the fixed paths, which is yet another layout. Its database holds the
+wires that the extraction reordered, and no DRC ran on it. Its first pass buffered
 9 flop outputs of 256.6 to 297.9 fF, 30 bank outputs and 7 bank inputs. One
 antenna fault was left after the first repair round and none after the
 second. The check on the routed wires then printed::
@@ -142,16 +177,53 @@ The command's electrical check on that ECO's database passed::
    Outputs buffered after routing  --                            0, none over 85%
    ==============================  ============================  ============================
 
+The release run on the new flow
+-------------------------------
+
+Run signoff-18 is ``make signoff`` with ``RECORD=1``, in one call, on a clean
+clone moved to commit 07377e6, with an empty home folder. Its base had been built
+from fixed paths at 3f74efb, and make found nothing to redo there, since
+07377e6 changes only the hold ECO. The run took 220 minutes from the hold
+ECO on, of which the hold ECO took 86. The ECO's second check
+found no output over 85%::
+
+   eco: extracting the routed layout, round 2
+   eco: no output over 85% of its capacitance limit on the routed wires
+
+The command gave::
+
+   SIGNOFF PASS acq: 29 passed; not applicable: lock, frozen, levels, faults, record
+   SIGNOFF PASS acq_eco: 30 passed; not applicable: lock, levels, faults, record
+   SIGNOFF PASS acq_floor: 30 passed; not applicable: lock, levels, faults, record
+
+The record item is not applicable in a run that writes the record. All
+43 own checks of ``scripts/signoff.sh`` passed. Every figure that the
+run wrote to ``runs/signoff.csv`` equals signoff-17's, so the file did not
+change. The layouts themselves were not compared, since signoff-17's
+databases are not kept.
+
+.. table:: The reported items in signoff-18
+
+   ==============================  ============================  ============================
+   Item                            f8ecf52, reported build       signoff-18, 07377e6
+   ==============================  ============================  ============================
+   Outputs over their capacitance  1 in each revision, 318.6 fF  0 in each revision
+   limit, slow                     of 300 fF
+   Worst capacitance pin           a flop output, 106%           a bank output, 50.94 fF of
+                                                                 64 fF, 80%
+   Excepted endpoints, base        14,566                        14,564
+   Excepted endpoints, floor       14,582                        14,580
+   ECO cell share, 120 MHz         0.012797%                     0.0091414%, 4 resized and 1
+                                                                 moved
+   ==============================  ============================  ============================
+
 What was not run
 ----------------
 
-The second round found nothing to buffer on this build, so its buffering,
-its route and its error have not run. One build from fixed paths, ``make
-signoff-base-120`` with ``RECORD=1`` on a clean clone at 3f74efb with an
-empty home folder, finished its base in 157 minutes (``5_2_route``
-checksum ``b3cc2f13afacb7865523``) and was stopped in its hold ECO. The 120
-MHz revision and the energy floor revision have not been built on the new
-flow. The records in
-``runs/signoff.csv`` are still signoff-17's. A clean ``make signoff`` at this
-commit builds a new layout, so its record items are compared with another
-layout's figures until a release run on the new flow writes its own.
+The final databases of two clones have not been compared, since the second
+clone's detailed route did not finish. Signoff-18 is one build, and its
+figures equal signoff-17's, so the record holds figures that this flow has
+made once. ``signoff run --release`` and ``make handoff`` have not run on
+signoff-18's build. The lock check was not applicable in the clone, as in
+signoff-17. It passed on the three configurations when run alone in the
+working checkout at 07377e6.

@@ -53,8 +53,9 @@ Signoff-17's base is a third layout of release 1.2's netlist. Up to release
 step's cell order followed the paths and variables that it saw, so each of
 signoff-15, signoff-16 and signoff-17 made another layout, and the hold
 repair and scan order followed. Release 1.3's three revisions therefore share
-base layers with each other and not with release 1.2, and no later build
-repeats them. An energy floor for a chip that taped out release 1.2's base
+base layers with each other and not with release 1.2. Signoff-18, built from
+fixed paths, repeated every recorded figure of signoff-17, but its databases
+were not compared with signoff-17's, which are not kept. An energy floor for a chip that taped out release 1.2's base
 layers must be made by the same stage on signoff-15's own database, as trial
 floor-6 was, and the second table gives that trial's figures too. Release
 1.2 (commit fe9b844, run signoff-15), 1.1 (commit 73ab348, run signoff-14),
@@ -64,16 +65,16 @@ a row names another run.
 
 A clean `make signoff` at commit f8ecf52 on other machines made another
 layout, which failed on one flop output at 318.6 fF of 300 fF and on two
-record items. Since commits fbb1289 and ec050bf every layout goal runs from
-fixed paths in a clean environment (`scripts/fixed_paths.sh`), and two
-clones then gave the same clock tree database, equal DEF and route guides
-after global routing, and the same detailed routing log through the first
-route. Since commit 3f74efb the hold ECO extracts its routed layout again and
-buffers any output still over 85% of its capacitance limit. On a test build its check found none, and the command's electrical
-check passed with no pin over (record "Repeatable builds and loads after the
-ECO route"). No release run has been made on the new flow yet, so
-`runs/signoff.csv` still holds signoff-17's figures, and a clean `make
-signoff` at this commit compares a new layout with them.
+record items. Every layout goal now runs from fixed paths in a clean
+environment (`scripts/fixed_paths.sh`). The hold ECO now extracts its routed
+layout in a second session and buffers any output still over 85% of its
+capacitance limit. Run signoff-18 is `make signoff` with `RECORD=1` on a
+clean clone at commit 07377e6 with an empty home folder, 220 minutes from
+the hold ECO on. It gave SIGNOFF PASS on the three configurations with no
+pin over its capacitance limit, and all 43 own checks passed. Every figure
+that it wrote to `runs/signoff.csv` equals signoff-17's, 14,564 excepted
+endpoints and a 120 MHz ECO share of 0.0091414% among them, so the file did
+not change (record "Repeatable builds and loads after the ECO route").
 
 | Target | Specification | Base, 115.2 MHz | 120 MHz revision | Runs |
 | --- | --- | --- | --- | --- |
@@ -158,13 +159,14 @@ Closed:
 * Release 1.2: spare clusters, decap by region, hold repair at its cause, release runs and hand-off package (record "Release 1.2").
 * Release 1.3, the energy floor in metal on the 120 MHz revision's spare cells: the patch with its model, case and bench run, the spare map and the checks that read it, the metal-only layout stage with its antenna repair, the release run signoff-17 with SIGNOFF PASS on the three configurations and 44 own checks passed, the release runs and the hand-off package of the three revisions (record "Release 1.3, the energy floor in metal", and design review rows N1 and E1 to E6).
 * The energy floor patch applied without fuzz and the bench on the patched RTL in CI on every landing (record "Release 1.3, the energy floor in metal", section "The patch and the bench").
+* Layout builds from fixed paths, the hold ECO's load check on its routed wires, and run signoff-18 with SIGNOFF PASS on the three configurations and figures equal to the record (record "Repeatable builds and loads after the ECO route").
 
 Open, with the reasons in full in the record "Project history", section "Open items":
 
 * The kit's density rules are not run, since the block has no fill of its own and the chip fills it. The extra DRC rules run apart from sign-off (`make drc-extra`), since they take about two hours a revision. They found no marker on release 1.2's build and on floor-6, and have not run on release 1.3's build.
 * The streets' first-order droop is 11.8% to 12.3% of the supply against the 10% budget, since their free rows cannot hold enough decap. No dynamic drop analysis has run.
 * Release 1.3's sign-off and release runs did not compare the locked limits, since the clone's folder has none beside it. The lock check passed when run alone in the working checkout.
-* The new flow has no release run. The base, the 120 MHz revision and the energy floor revision must be built and signed off from fixed paths, with `RECORD=1`, before the record items of a clean `make signoff` can pass. The final databases of two clones have not been compared, and the ECO's second round has not yet had an output to buffer.
+* The final databases of two clones built from fixed paths have not been compared, so the flow is shown to repeat through global routing and in signoff-18's recorded figures, not cell for cell to the end. `signoff run --release` and `make handoff` have not run on signoff-18's build. The hold ECO's second round has buffered, routed and stopped with its error only on a probe that lowered its limit to 80%.
 * Builds up to release 1.3 cannot be repeated cell for cell, so a clean run's base layers are not release 1.2's or 1.3's. An energy floor for a chip that taped out release 1.2 must be made on signoff-15's own database, as trial floor-6 was.
 * The energy floor revision, which uses 61 spares, does not meet the spare reach rule in the south band and the west strip: 192 logic cells have fewer than 8 spare flops within 500 um (fewest 5) and 473 fewer than 30 spare gates (fewest 18). This is the cost of the change and is not counted as met. In the base and the 120 MHz revision the rule is met exactly at the ends of the streets and at the south band's corners.
 * The energy floor's antenna repair relies on the router finding room below Metal5 for the long floor nets. On a build where it does not, the stage stops after two rounds.
